@@ -225,6 +225,10 @@ at which ``lookup_valid[p]`` and ``lookup_ready[p]`` are both high.
 as one cycle of ``mask_valid[p]``, and the switch core samples them without
 back-pressure.
 
+While ``mask_valid[p]`` is low, the pipe's ``mask_links``, ``mask_tag`` and
+``mask_no_route`` hold the values of its last result. They are undefined after
+a reset until the first result.
+
 Latency is counted from the accepting edge to the result edge.
 
 .. list-table::
@@ -307,6 +311,8 @@ The decoder handles one packet at a time. It takes the header and the rest of
 the packet, carries out the access, presents the whole reply, and only then
 raises ``cfg_in_ready`` for the next header. A reply beat is held on
 ``cfg_out`` until it is taken, and ``cfg_out_ready`` may be low for any time.
+While ``cfg_out_valid`` is low, ``cfg_out_data`` holds its last value, and
+``cfg_out_first`` and ``cfg_out_last`` are low.
 
 A packet is malformed when its opcode is not in the table, when a beat after
 the header carries ``cfg_in_first``, when ``cfg_in_last`` comes before the

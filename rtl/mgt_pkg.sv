@@ -10,6 +10,9 @@ package mgt_pkg;
   localparam int COUNT_BITS = 3;
   localparam int LEVEL_BITS = 2;
 
+  // resolvers per partition, set from first-synthesis cell counts
+  localparam int RESOLVERS = 4;
+
   // lookup fields
   localparam int GROUP_BITS = 11;
   localparam int HASH_BITS = 12;
