@@ -331,8 +331,8 @@ view, within this window:
   last beat sees the old contents.
 * A lookup accepted at an edge after the one that transfers the reply's last
   beat sees the new contents.
-* A lookup accepted in between sees either, and a two-pass group can see the
-  old contents in one pass and the new in the other only for a row write.
+* A lookup accepted in between sees either. Both passes of a two-pass group
+  see the same contents.
 
 A group write occupies its bank for one cycle, which the pipes see as a bank
 conflict. A row write or read-back takes one lookup slot on the pipes it
@@ -345,7 +345,9 @@ Resets
 ------
 
 Each reset pin is synchronized in its own domain and then acts as a
-synchronous reset. A reset of one domain leaves the other running.
+synchronous reset. A reset of one domain leaves the other running. Hold
+``core_rst_n`` low for at least three ``core_clk`` edges, and ``link_rst_n``
+low for at least three edges of both ``link_clk`` and ``core_clk``.
 
 Core reset. From the second ``core_clk`` edge after ``core_rst_n`` falls,
 ``lookup_ready``, ``cfg_in_ready``, ``mask_valid`` and ``cfg_out_valid`` are
