@@ -124,7 +124,7 @@ given in the table.
      - in
      -
      - scan shift enable; hold low in functional mode
-   * - ``scan_in[36:0]``, ``scan_out[36:0]``
+   * - ``scan_in[40:0]``, ``scan_out[40:0]``
      - in, out
      -
      - scan chains, see `Scan`_
@@ -159,8 +159,8 @@ Reachability table
 ------------------
 
 For each of the 256 devices the reachability row is a 128-bit mask of the links
-through which the device can be reached. Sixteen identical copies are held, one
-per resolver. A row write updates all sixteen. A row read-back names one copy,
+through which the device can be reached. Twenty identical copies are held, one
+per resolver. A row write updates all twenty. A row read-back names one copy,
 and in normal operation every copy returns the same row.
 
 Link levels and the live mask
@@ -195,9 +195,9 @@ For each member device ``d`` it forms the candidate set as follows:
 the mask then still carries the picks of the other members. Every member with
 a live reachable link contributes exactly one pick.
 
-A group of ``n`` members takes ``passes = max(1, ceil(n / 4))`` passes through
-the partition's four resolvers, so groups of 0 to 4 members take one pass and
-groups of 5 to 7 take two. Member ``i`` is resolved in pass ``i / 4``.
+A group of ``n`` members takes ``passes = max(1, ceil(n / 5))`` passes through
+the partition's five resolvers, so groups of 0 to 5 members take one pass and
+groups of 6 and 7 take two. Member ``i`` is resolved in pass ``i / 5``.
 
 Sampling of levels and live mask
 --------------------------------
@@ -251,8 +251,8 @@ it. A bank conflict or a group write can delay a lookup by further cycles,
 without limit under a constant conflict.
 
 Throughput without bank conflicts or configuration traffic is one lookup per
-pipe per cycle for groups of up to four members, and one every two cycles for
-five to seven. ``lookup_ready`` is lowered for one cycle for each extra pass
+pipe per cycle for groups of up to five members, and one every two cycles for
+six or seven. ``lookup_ready`` is lowered for one cycle for each extra pass
 of the accepted lookups, and for the skid buffer when a bank conflict holds
 its head. After three or four two-pass groups accepted back to back it can
 stay low for up to four cycles.
@@ -305,7 +305,7 @@ a packet is its header and carries ``cfg_in_first``, and the last carries
 
 Header bits that the table does not name are ignored, and every reply starts
 with the header exactly as it was received. A row read-back with a resolver
-number of 4 or more returns a zero row.
+number of 5 or more returns a zero row.
 
 The decoder handles one packet at a time. It takes the header and the rest of
 the packet, carries out the access, presents the whole reply, and only then
@@ -327,8 +327,9 @@ Order of configuration and lookups
 A write takes effect for all four pipes at once from the lookups' point of
 view, within this window:
 
-* A lookup accepted at an edge before the one that transfers the packet's
-  last beat sees the old contents.
+* A lookup accepted at least ten edges before the one that transfers the
+  packet's last beat sees the old contents. (A lookup held in the skid buffer
+  by bank conflicts can reach its bank after the write.)
 * A lookup accepted at an edge after the one that transfers the reply's last
   beat sees the new contents.
 * A lookup accepted in between sees either. Both passes of a two-pass group
@@ -350,8 +351,8 @@ synchronous reset. A reset of one domain leaves the other running. Hold
 low for at least three edges of both ``link_clk`` and ``core_clk``.
 
 Core reset. From the second ``core_clk`` edge after ``core_rst_n`` falls,
-``lookup_ready``, ``cfg_in_ready``, ``mask_valid`` and ``cfg_out_valid`` are
-low. Lookups and packets accepted before that, and any reply in progress, are
+``lookup_ready`` and ``cfg_in_ready`` are low, and from the third edge
+``mask_valid`` and ``cfg_out_valid`` are low as well. Lookups and packets accepted before that, and any reply in progress, are
 lost: no mask is presented for them, and a cut reply has no last beat. The
 group table, reachability table, levels and thresholds return to their reset
 values: after ``core_rst_n`` rises, an init sequence of 256 cycles clears every
@@ -378,11 +379,11 @@ clock domains, and each holds at most about 600 flops.
 
    * - bits of ``scan_in`` and ``scan_out``
      - chain
-   * - ``[8*p + c]``, ``p`` = 0 to 3, ``c`` = 0 to 7
+   * - ``[9*p + c]``, ``p`` = 0 to 3, ``c`` = 0 to 8
      - chain ``c`` of partition ``u_partition<p>``
-   * - ``[35:32]``
+   * - ``[39:36]``
      - ``core_clk`` flops of the top
-   * - ``[36]``
+   * - ``[40]``
      - ``link_clk`` flops of the top
 
 In the RTL the scan outputs are tied low and the scan inputs unread; the
@@ -404,7 +405,7 @@ registered at the partition's edge and every output comes from a register.
    * - ``core_clk``, ``core_rst_n``
      - in
      - clock, and the top's synchronized core reset
-   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - in, in, out
      - scan
    * - ``req_valid``

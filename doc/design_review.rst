@@ -1,0 +1,170 @@
+Moissac-MGT design review
+=========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives a fault that a case showed,
+its severity, the fix now in the design (or the reason for none), and the test
+or run that covers it. The design as it stands is described in *Moissac-MGT
+specification*. Runs marked "not yet run" have not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 32 25
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - One pipe at full rate accepts groups of 6, 6 and 2 devices on
+       consecutive edges. Each wide group's second pass pushes every later
+       lookup back a cycle, so the narrow group takes 14 cycles against 13,
+       and a saturated wide window settles near 21 to 29 cycles. Row writes
+       leave the same backlog on every pipe.
+     - serious
+     - The ingress pays for every extra pass by lowering ``lookup_ready``,
+       using a backlog register and a ready rule that admit a lookup only when
+       its wait cannot exceed D = 3. The partition queue has D + 1 entries and
+       an overflow assertion.
+     - Bench, workload run: mixed window with back-to-back two-pass groups,
+       the latency figures, the queue assertion.
+   * - 2
+     - Device 9 reaches live links 3 and 40 at levels 0 and 1. One stage finds
+       level 0 present, the quantizer then raises link 3 to level 1, and a
+       later stage forms an empty candidate mask. Device 9 gets no pick and
+       ``no_route`` stays clear.
+     - serious
+     - Every link's live bit and level are sampled once per pass, at the
+       resolver's first stage, and later stages use only that sample.
+     - Bench: fill updates timed against each pass's sampling edge, checked
+       against the reference model.
+   * - 3
+     - A core reset falls between a group-write header and its data beat.
+       After the init the decoder takes the data beat as a header, and if its
+       bits decode as a row write, the next header is written into all 16
+       copies. An unknown opcode misframes the stream the same way.
+     - serious
+     - Packets and replies carry first and last flags. A malformed packet has
+       no effect and no reply, and the decoder drops beats until the next
+       packet start (see row 14).
+     - Bench: core reset mid-packet, unknown opcode and the other malformed
+       packets.
+   * - 4
+     - A cut through the bank row carried about 1,080 east-west nets (256 level
+       bits, 128 live bits, a pipe's masks, records, row bus, config and
+       requests) against about 855 usable tracks, since only M6 passes over a
+       bank.
+     - serious
+     - The quantizer broadcasts each 16-link update on about 36 wires, and
+       every partition holds its own copy of the levels. The strip is sized
+       at 76 um from a track count, and the die grows to about 562 x 256 um.
+     - Top global route: overflow and congestion map (not yet run).
+   * - 5
+     - With three resolvers, two passes resolve devices 0 to 5, and device 6
+       is dropped without ``no_route``.
+     - serious if 3 is chosen
+     - A group takes max(1, ceil(count / ``RESOLVERS``)) passes, up to three.
+     - Bench: seven-device groups in the workload run's mixed window.
+   * - 6
+     - Writing one 64-bit half to ``fakeram_256x128`` stores all 128 bits, so
+       the other half is lost, and lookups between two half writes see
+       neither version.
+     - moderate
+     - Each partition stages both halves and writes the whole row when the
+       row-write token arrives. A lone half is never written, and an
+       assertion fires if a token finds the row incomplete.
+     - Bench: row rewrite with read-back of both halves.
+   * - 7
+     - The ECO configuration includes the base limits, whose mask and fill
+       entries match first, so its 55% and 50% entries never apply. A mask
+       output delay of 47% would pass.
+     - moderate
+     - The ECO configuration includes its own limits file ahead of the base
+       limits.
+     - ECO sign-off run, SDC check (not yet run).
+   * - 8
+     - ``link_clk`` in ``func`` and both clocks in ``shift`` had no locked
+       uncertainty, so a value of 1 ps could pass scan-chain hold paths that
+       8 ps fails.
+     - moderate
+     - The locked limits give every clock 27 ps of setup and 8 ps of hold
+       uncertainty in every mode.
+     - Sign-off SDC check in both modes.
+   * - 9
+     - 4,000 um2 of synthesized cells grow 8 to 24% through scan, the clock
+       tree and repair. A core sized at 46% from synthesis then reaches 50 to
+       54% at routing.
+     - moderate
+     - The core is sized as (1.2 x synthesized cell area + SRAM area) / 0.46,
+       and die and core are stated apart.
+     - Floorplan check in CI, routed utilization.
+   * - 10
+     - At about 1.2 W/mm2 with bumps 50 um apart, the top's own drop was
+       estimated at 1.8 to 2.0% against a 2.0% share, while a partition's own
+       drop was about 0.2% against 1.0%.
+     - moderate
+     - The partition takes 0.5% and the top 2.5%. Bumps are 50 um apart per
+       rail and modelled as points under each pad.
+     - Sign-off IR check at both levels (not yet run).
+   * - 11
+     - Three 84 um SRAMs in one column need 252 um in a 176 um partition
+       core.
+     - moderate
+     - The partition floorplan is drawn for four resolvers, and five would
+       need a new one.
+     - Floorplan check in CI.
+   * - 12
+     - The locked cell counts are twice the estimates, and the size check
+       allows 1.5 times that.
+     - moderate
+     - None. The value is a ceiling for the spread of synthesis settings.
+       The first-synthesis counts and the outline fixed at RTL freeze hold the
+       design to the estimates.
+     - First-synthesis counts in the run records.
+   * - 13
+     - A pipe with two-pass groups queued delays its row-write token, while
+       the decoder sends the next row, whose low half overwrites the single
+       staging register. That partition then writes a row mixed from two
+       rows.
+     - serious
+     - The decoder handles one packet at a time and sends the next row only
+       after all four partitions have pulsed ``row_write_done``.
+     - Bench: two rows rewritten back to back while one pipe is idle and
+       another has two-pass groups queued, then all sixteen copies read back.
+   * - 14
+     - After a core reset the decoder cannot tell a packet start from the
+       rest of a packet that the reset cut.
+     - serious
+     - ``cfg_in_first`` and ``cfg_out_first`` are added. After a reset the
+       decoder drops beats until one carries ``cfg_in_first``.
+     - Bench: core reset mid-packet.
+   * - 15
+     - A row write meets two-pass groups and a one-pass group takes 14 cycles.
+       With ``lookup_ready`` registered the real D is 3, not 2, and a token
+       inserted ahead of a waiting lookup adds one more cycle.
+     - serious
+     - D is 3 with no spare register, and a token's slot is made by lowering
+       ``lookup_ready`` first, so no accepted lookup waits for a token.
+     - Bench, workload run: mixed window with row writes.
+   * - 16
+     - The top's IR-drop analysis has no current for the four partitions,
+       since a partition is an abstract macro there. The top's drop is then
+       understated.
+     - serious
+     - The top's analysis gives each partition instance its own total power
+       from the partition's workload run, SRAMs included, drawn at its
+       straps, and fails without that figure. The sign-off command takes a
+       hardened block's own run as its default, which is to be confirmed at
+       the first IR run.
+     - Sign-off IR check at both levels (not yet run).
+   * - 17
+     - With three resolvers, a group behind two seven-device groups waits
+       four cycles and takes 14 cycles for one pass or 15 for two. Limits
+       counted by passes, and a mixed window without seven-device groups,
+       would not show it.
+     - serious
+     - ``RESOLVERS`` is 4. Three is excluded by latency, and five needs a
+       redrawn floorplan. The latency limits are by device count, and the
+       mixed window includes seven-device groups.
+     - Bench, workload run: latency figures and the mixed window.

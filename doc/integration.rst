@@ -1,0 +1,210 @@
+Moissac-MGT integration notes
+=============================
+
+Moissac-MGT is delivered as one hard block, ``mgt``, of about 562 x 256 um
+(estimate until the outline is fixed at RTL freeze). It contains four copies
+of the hardened resolver partition and 24 SRAMs. You place it with its long
+south edge against the cell-switch core. This note tells you what to connect
+and how. The behaviour at the ports is specified in *Moissac-MGT interface*,
+and the port budgets in *Moissac-MGT specification*, Top port budgets.
+
+The block routes signals on M1 to M7 and uses M8 and M9 for its power grid,
+so plan no routing over it. Its pins are on M5.
+
+Clocks
+------
+
+Both clocks enter on the west edge. They need no relation to each other, and
+the block has its own clock tree. Its insertion delay is in the Liberty
+model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - functional mode
+     - scan shift
+   * - ``core_clk``
+     - 1.1 GHz
+     - 100 MHz
+   * - ``link_clk``
+     - 156.25 MHz, from the SerDes management clock that launches ``link_up``
+     - 100 MHz
+
+Resets
+------
+
+``core_rst_n`` and ``link_rst_n`` are active low and may change at any time.
+Each is synchronized inside the block, and they need no order between them.
+Bring the block up as follows:
+
+1. Start both clocks.
+2. Hold each reset low for at least three edges of every clock that
+   synchronizes it. That is ``core_clk`` for ``core_rst_n``, and both
+   ``link_clk`` and ``core_clk`` for ``link_rst_n``.
+3. Release the resets. After ``core_rst_n`` rises the block clears its tables
+   and then raises ``lookup_ready`` and ``cfg_in_ready``. Send nothing before
+   they rise.
+4. Write the group records and reachability rows, and the thresholds if you
+   do not want their reset values.
+
+You can reset either domain alone while the other runs. A core reset loses
+every lookup in flight and any packet or reply in progress. It also clears the
+tables, and you must configure the block again afterwards. A link reset makes
+every link read as down, and lookups then return ``mask_no_route`` until the
+links are seen up again.
+
+Pin order
+---------
+
+The south edge carries every wide interface in the switch core's order.
+Within each interface the pins run from west to east with pipe 0 first and
+bit 0 first. Positions are x from the west corner of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - base revision (um)
+     - ECO revision (um)
+   * - lookups
+     - 8 to 48
+     - 8 to 48
+   * - masks, pipes 0 to 3
+     - 56 to 330
+     - 56 to 330
+   * - fill levels
+     - 340 to 380
+     - 460 to 500
+   * - link-up
+     - 386 to 426
+     - 386 to 426
+   * - config
+     - 508 to 548
+     - 508 to 548
+
+In the base revision the order is lookups, masks, fill levels, link-up,
+config. The ECO revision matches the switch core's floorplan revision, which
+moves its fill-level pins about 120 um east, so the order becomes lookups,
+masks, link-up, fill levels, config. Both revisions have the same ports, and
+only the fill pins move. Use the revision whose pin order matches the switch
+core that you place.
+
+The west edge carries ``core_clk``, ``core_rst_n``, ``link_clk``,
+``link_rst_n``, ``scan_en``, ``scan_in[36:0]`` and ``scan_out[36:0]``.
+
+The budgets assume that the switch core drives every input through a
+``BUFx2_ASAP7_75t_R`` and loads every output with 4 fF. If your drivers or
+loads are weaker, time the boundary again with the hand-off views.
+
+Configuration stream
+--------------------
+
+You configure the block through ``cfg_in`` and read its replies on
+``cfg_out``. The packet formats are in *Moissac-MGT interface*, Configuration
+stream. Mark the header with ``cfg_in_first`` and the last beat with
+``cfg_in_last``. A single-beat packet carries both.
+
+The block takes one packet at a time. After the last beat of a packet it holds
+``cfg_in_ready`` low until the last beat of the reply has been taken. Send a
+packet, wait for its reply, and then send the next. A write is seen by every
+lookup accepted after the reply's last beat. The reply is therefore your
+confirmation that the write is in force on all four pipes. You may hold
+``cfg_out_ready`` low, but the block takes no new packet until you accept the
+reply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - cost to the lookups
+   * - group write or read
+     - one cycle of one bank, seen as a bank conflict
+   * - threshold write or read
+     - none
+   * - row write
+     - one lookup slot on every pipe
+   * - row read-back
+     - one lookup slot on the named pipe
+
+When a link fails, rewrite the row of every device that the failure affects,
+one row-write packet per device. When its reply arrives, all sixteen copies
+of that row hold the new contents.
+
+A malformed packet has no effect and no reply. Give your driver a time-out
+for each reply, and start again with a beat that carries ``cfg_in_first``.
+After a core reset, send again every packet whose reply did not arrive in
+full.
+
+Scan
+----
+
+The block has 37 scan chains. Hold ``scan_en`` low in functional mode. For
+shift, drive ``scan_en`` high and run both clocks at 100 MHz. The
+``link_clk`` chain shifts on ``link_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``scan_in`` and ``scan_out``
+     - chain
+     - clock
+   * - ``[8*p + c]``, ``p`` = 0 to 3, ``c`` = 0 to 7
+     - chain ``c`` of partition ``u_partition<p>``
+     - ``core_clk``
+   * - ``[35:32]``
+     - the top's ``core_clk`` flops
+     - ``core_clk``
+   * - ``[36]``
+     - the top's ``link_clk`` flops
+     - ``link_clk``
+
+Each chain holds at most about 600 flops. The exact lengths come from scan
+insertion and are given with the netlist.
+
+Power
+-----
+
+The block is fed from a bump array above it, with each rail's bumps 50 um
+apart, and it distributes power on M8 and M9. Its static IR drop is held to
+3% per rail from the bumps inward, which is 2.5% in the top and 0.5% inside
+each partition. The drop up to the bumps is yours to budget.
+
+For power analysis the SRAMs draw 72 mW at full rate (estimate), which is
+3.5 mW for each of the 16 reachability copies and 2 mW for each of the eight
+group table banks. The total power comes from the workload run of the block's
+testbench and has not been measured yet.
+
+Hand-off views
+--------------
+
+The Makefile builds these views for the base revision and for the ECO
+revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - layout of the block with its partitions. The SRAMs are abstract
+       models with no layout, and their area is empty.
+   * - LEF
+     - outline, pins and obstructions of ``mgt``
+   * - Liberty
+     - timing model of ``mgt`` at the slow and the fast corner
+   * - netlist
+     - Verilog of ``mgt`` and ``resolver_partition`` after routing
+   * - SPEF
+     - parasitics of both levels at each corner
+   * - SDC
+     - constraints of ``mgt`` in functional and scan shift mode
+
+The SRAM models have one typical corner only. Every timing figure through an
+SRAM, and every figure in the Liberty model that depends on one, is therefore
+an estimate.
+
+Status
+------
+
+Sign-off has not been run yet on either revision, and no view is signed off.

@@ -1,0 +1,817 @@
+Moissac-MGT specification
+=========================
+
+Moissac-MGT is the multicast group table and link resolver of a 128-link
+fabric element, built in ASAP7 for 1.1 GHz at the slow corner (SS, 0.63 V,
+100 C). Four ingress pipes send lookups. For each lookup the block reads the
+group's record of up to seven destination devices from a banked group table,
+resolves every device to one live, least-loaded output link, and returns the OR
+of those links as a 128-bit mask with the cell tag and a no-route flag.
+
+What you see at the ports is specified in *Moissac-MGT interface*, which is
+the reference for verification. This document describes how the design
+produces that behaviour and how it is laid out, timed, powered and tested.
+Figures marked (estimate) rest on cell-count estimates, on the abstract SRAM
+models, or on placement that has not been run yet.
+
+Levels and instances
+--------------------
+
+The design has two levels. The resolver partition is hardened once and placed
+four times, one copy per pipe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - cells (estimate)
+     - memories
+   * - top
+     - ``mgt``
+     - 1
+     - 13,000 of its own
+     - 8 ``fakeram_256x64`` (group table banks)
+   * - partition
+     - ``resolver_partition``
+     - ``u_partition0`` to ``u_partition3``
+     - 24,000 each
+     - 4 ``fakeram_256x128`` (reachability copies)
+
+The whole design holds about 109,000 cells and 24 SRAMs.
+
+``RESOLVERS`` is a parameter of ``resolver_partition``. Its default comes from
+the package ``mgt_pkg`` and is 4. The top passes no override and counts passes
+with the package value. The partition RTL also works with 3 and 5, so that
+trial synthesis can measure their areas. Three resolvers are excluded by
+latency (see `Latency`_), and five would need a redrawn partition floorplan
+(see `Partition floorplan`_). Everything below assumes 4.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - scan shift
+     - domain contents
+   * - ``core_clk``
+     - 909 ps (1.1 GHz)
+     - 10 ns
+     - every flop except the link-up capture
+   * - ``link_clk``
+     - 6.4 ns (156.25 MHz), asynchronous to ``core_clk``
+     - 10 ns
+     - the 128 capture flops of ``link_up`` and the link reset's synchronizer
+
+Every clock carries 27 ps of setup and 8 ps of hold uncertainty in every mode.
+The two modes are functional (``func``) and scan shift (``shift``). In
+``func`` the ``scan_en`` pin is low and scan capture runs at speed. In
+``shift`` it is high. Clock gates are instances of the ``clock_gate`` wrapper
+(``ICGx2_ASAP7_75t_R``) with the test enable tied to the level's ``scan_en``,
+so every gated flop shifts.
+
+Each reset pin is active low and asynchronous at the pin. It is synchronized
+by two flops in each domain that it acts on and then used as a synchronous,
+active-high reset, because no ASAP7 scan flop has an asynchronous reset.
+``core_rst_n`` acts in ``core_clk``. ``link_rst_n`` is synchronized into both
+domains. Only control state is reset: valid bits, counters, state machines,
+thresholds, levels and the live mask. Wide data registers are not reset.
+
+No port accepts a transfer while the logic behind it is in reset.
+``lookup_ready`` and ``cfg_in_ready`` are gated with the output of the
+internal reset flop and fall in the same cycle as the internal reset
+rises. When a core reset ends, an init sequence of 256 cycles clears all eight
+banks in the top and every reachability copy in the partitions. Each partition
+writes zero rows at addresses 0 to 255 in step with the top. The ready outputs
+rise only after the init.
+
+A reset of one domain leaves the other running. During a link reset the core
+keeps accepting lookups and configuration, and the live register reads every
+link as down. Lookups then return ``no_route``. During a core reset the link-up
+capture flops keep sampling.
+
+Units
+-----
+
+SRAMs, clock gates and synchronizers sit behind wrappers: ``group_bank``
+(``fakeram_256x64``), ``reach_ram`` (``fakeram_256x128``), ``clock_gate`` and
+``sync_bit`` (two flops, top only). An SRAM's read data is valid in the cycle
+after the edge that latched its address, and it is captured at once. No SRAM
+is read and written in the same cycle.
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - unit
+     - function
+     - placed
+   * - lookup ingress, one per pipe
+     - two-entry skid buffer, ready and backlog registers, token insertion
+     - at the lookup pins
+   * - request crossbar
+     - eight round-robin bank arbiters, each over pipes 0 to 3 and the config
+       port
+     - by the banks
+   * - group table banks
+     - eight ``group_bank`` instances, selected by group ID bits ``[2:0]``,
+       row by bits ``[10:3]``
+     - bank row
+   * - stage-2 registers, one per pipe
+     - valid, kind, ``hash[6:0]``, tag and bank of the slot being read
+     - by the banks
+   * - return crossbar, one per pipe
+     - selects its bank's read data into the return register, which drives
+       the partition's ``req_`` ports
+     - under its partition
+   * - load quantizer
+     - compares each fill update with ``T1`` to ``T3`` and drives ``level_``
+     - by the fill pins
+   * - link-status synchronizer
+     - capture flops in ``link_clk``, one ``sync_bit`` per link, live register
+     - by the link-up pins
+   * - config decoder
+     - packet framing, group and threshold access, row writes and read-backs,
+       init sequencer
+     - east end
+   * - mask output stage
+     - one mask register per pipe
+     - at the mask pins
+   * - reset synchronizers
+     - one ``sync_bit`` per reset and domain
+     - west edge
+
+.. list-table:: Partition units
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - input and output registers
+     - every input is registered at the partition's edge and every output
+       comes from a register
+   * - request queue and pass sequencer
+     - four entries, one pass per cycle
+   * - level mirror
+     - 256 flops holding the 2-bit level of every link
+   * - live register
+     - the live mask as received from the top
+   * - resolvers
+     - ``RESOLVERS`` copies, each with its own ``reach_ram``
+   * - merge
+     - ORs the resolvers' picks, with an accumulator for two-pass groups
+   * - row staging, write and read-back
+     - one staged 128-bit row and its address, the init writer
+
+Lookup pipeline
+---------------
+
+A lookup is accepted at edge 1. The table gives the edge at which each
+register of its path loads, for a one-pass group with nothing ahead of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - level
+   * - 1
+     - skid buffer entry at the lookup pins
+     - top
+   * - 2
+     - bank address latch, after arbitration and the request crossbar, and
+       the pipe's stage-2 register
+     - top
+   * - 3
+     - return register of the pipe (``req_valid``, ``req_kind``,
+       ``req_count``, ``req_devices``, ``req_hash``, ``req_tag``)
+     - top
+   * - 4
+     - partition queue head, bypassed when the queue is empty
+     - partition
+   * - 5
+     - reachability SRAM address latch. The pass sequencer sends member
+       ``r + 4*pass`` to resolver ``r``
+     - partition
+   * - 6
+     - row AND live, with the live mask and levels sampled, and one
+       candidate mask per level
+     - partition
+   * - 7
+     - lowest occupied level and its candidate mask
+     - partition
+   * - 8
+     - wrapped first-set pick from ``hash[6:0]``, one-hot
+     - partition
+   * - 9
+     - merge of the resolvers' picks into the partition's ``mask_`` output
+       register
+     - partition
+   * - 10
+     - mask register at the mask pins
+     - top
+
+The switch core samples the mask at edge 11. A two-pass group runs its passes
+through the resolvers in consecutive cycles. The merge holds the first pass's
+OR in an accumulator and presents the result one cycle after a one-pass group
+would. Each resolver stage is 128 bits wide and shallow: an AND and a 2-bit
+compare per link, four 128-input ORs, and a wrapped priority pick built as a
+parallel prefix.
+
+A resolver whose member index is at or above the count stays idle. A count of
+0 still takes one slot and gives an empty mask with ``no_route``.
+``no_route`` is also set when any member below the count has an empty
+``row & live``.
+
+Latency
+-------
+
+Latency runs from the accepting edge to the edge at which the switch core
+samples the mask. With nothing ahead of it, a one-pass group takes 10 cycles
+and a two-pass group 11.
+
+A lookup can also wait in the partition queue behind the extra passes of
+earlier groups. The ingress learns a group's count only when the group is in
+the return register. For a lookup accepted at edge 1 and issued at once, that
+is the cycle after edge 3. The ready register loads from that count at edge 4
+and first acts on the acceptance at edge 5. The lookups accepted at edges 2, 3
+and 4 are therefore taken before the count is known. This number, D, is 3.
+It would be 2 only if ``lookup_ready`` were a combinational function of the
+return register, but it is a registered output.
+
+With four resolvers each of those three lookups adds at most one extra pass,
+so a lookup waits at most 3 cycles without bank conflicts. The worst latency
+is 13 for a one-pass group and 14 for a two-pass group, which are exactly the
+limits. There is no spare register. A register added before the return
+register raises D, and one added after it raises the nominal latency. Either
+breaks a limit.
+
+Three resolvers are excluded for this reason. Seven devices then take three
+passes, and each lookup taken before its count is known can add two cycles.
+After two seven-device groups accepted on consecutive edges, the next group
+waits four cycles. A one-pass group then takes 14 and a two-pass group 15.
+
+Ingress flow control
+--------------------
+
+The ingress pays for every extra pass at the pins by lowering
+``lookup_ready``. This keeps the partition queue short and the latency
+bounded.
+
+A slot is the cycle in which the ingress issues its skid head, or a token, to
+the bank arbiters. A lookup issued in slot ``k`` has its bank address latched
+at edge ``k+1``, sits in the stage-2 register in cycle ``k+1``, and is in the
+return register in cycle ``k+2``. The number of passes of a slot is 0 when it
+is empty, 1 for a token or a lookup with a count up to 4, and 2 for a count of
+5 to 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - width
+     - contents
+   * - ``backlog``
+     - 3 bits, saturating at 0
+     - the queue wait that a slot now entering the return register would see
+   * - ready
+     - 1 bit
+     - drives ``lookup_ready``
+   * - skid buffer
+     - 2 entries
+     - accepted lookups not yet issued
+
+The backlog and ready registers are loaded every cycle:
+
+.. code-block:: text
+
+   backlog_next  = max(0, backlog + passes(return register) - 1)
+   ready_next    = (backlog_next <= empty_count) and skid_space_ok
+                   and not token_pending and init_done and not reset
+   empty_count   = (stage-2 register empty)
+                 + (no issue in this cycle)
+                 + (ready low and skid empty after this cycle
+                    and no token issued next cycle)
+   skid_space_ok = (skid occupancy - issue in this cycle + ready) <= 1
+
+The rule works because at most three slots lie between the known backlog and a
+lookup accepted on the strength of the new ready value. Each of them is either
+a lookup whose count is not yet known, which adds at most one cycle of wait, or
+an empty slot, which takes one away. A lookup is admitted only when the known
+backlog is no larger than the number of those slots known to be empty. Its
+wait is then at most the number of unknown lookups ahead of it, which is
+three. A stream of one-pass groups keeps the backlog at zero and ready high,
+so each pipe takes one lookup per cycle. A stream of two-pass groups raises
+the backlog by one per group, and the rule admits one every two cycles, which
+is the partition's rate.
+
+Row writes and read-backs take slots of their own as tokens. The config
+decoder asks an ingress for a token, on all four pipes for a row write and on
+the named pipe for a read-back. While a token is pending the ingress holds
+ready low. Once the skid is empty and no lookup is arriving, it issues the
+token in the next slot. The token makes no bank access. It rides the stage-2
+and return registers with its kind and reaches the partition as ``req_kind``
+1 (row write) or 2 (read-back), and the ingress then acknowledges it to the
+decoder. Because ready drops before the slot is made, the token always goes
+behind the lookups already accepted, and no accepted lookup waits for a
+token.
+
+Each bank has a round-robin arbiter over five requesters, the four pipes and
+the config port. A pipe's skid head requests the bank given by group ID bits
+``[2:0]``, and the grant acts on the skid within the same cycle. A loser holds
+its head, which lowers ``lookup_ready`` through ``skid_space_ok``. The config
+port uses the banks for group writes, group reads and the init clear, and the
+pipes see each of these as a bank conflict.
+
+Partition queue
+---------------
+
+The queue has D + 1 = 4 entries. At most three slots wait in it, and a
+simulation assertion fires if it ever overflows. Its head register is bypassed
+when the queue is empty. The pass sequencer takes one pass per cycle from the
+head. A two-pass group holds the head for two consecutive cycles. A token
+takes one cycle and produces no mask.
+
+Row writes and read-backs
+-------------------------
+
+A row is written as two 64-bit halves, because ``fakeram_256x128`` has no
+write mask and a half write would lose the other half. The config decoder
+sends the low half and then the high half on the ``row_`` bus to all four
+partitions (``row_valid``, ``row_write`` high, ``row_address``, ``row_half``,
+``row_data``). Each partition stages both halves and the address. The decoder
+then asks for a token on every pipe. When the token reaches a partition's
+resolvers, the partition writes the staged row into every copy at the staged
+address and pulses ``row_write_done`` for one cycle. A lone half is never
+written, and an assertion fires if a token finds the row incomplete. The
+decoder waits for all four ``row_write_done`` pulses before it replies and
+before it sends the next row. A token can be held back by two-pass groups in
+its own pipe, and this wait keeps the next row's first half from overwriting
+the single staging register before that token arrives.
+
+A read-back sends one ``row_valid`` beat with ``row_write`` low, carrying
+``row_address`` and ``row_resolver``, to all partitions. The decoder asks for
+a token on the named pipe only. The token reads the copy given by the last
+``row_valid`` beat, and the partition returns two cycles of ``row_read_valid``
+with ``row_read_data``, links 63 to 0 first. A resolver number of
+``RESOLVERS`` or more returns zeros. The decoder captures both beats and
+replies.
+
+Because a token is one slot of its pipe's stream, a row write is ordered
+against that pipe's lookups, and it can never fall between the two passes of
+one group.
+
+Configuration decoder
+---------------------
+
+The decoder sits at the east end and handles one packet at a time. Opcodes,
+beat formats and reply formats are given in *Moissac-MGT interface*,
+Configuration stream. Every packet and reply is framed by a first and a last
+flag (``cfg_in_first`` and ``cfg_in_last``, ``cfg_out_first`` and
+``cfg_out_last``). ``cfg_in_ready`` is low from the last beat of a packet
+until the last beat of its reply has been taken.
+
+Group writes and reads take one arbitrated bank cycle. Threshold writes and
+reads use the registers ``T1`` to ``T3`` in the quantizer. Row writes and
+read-backs go as described above.
+
+A malformed packet has no effect and no reply. After a malformed packet, and
+after a core reset, the decoder drops beats until one carries ``cfg_in_first``.
+A packet cut by a core reset is lost whole, because its remaining beats
+cannot be told from the start of a packet without the first flag.
+
+Level and live-mask broadcasts
+------------------------------
+
+The level of every link is held in each partition, in the partition's level
+mirror. The top sends only the 16 new levels of each update, and the broadcast
+takes about 36 wires (valid, index and 32 level bits) instead of 256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - ``f``
+     - fill input registers
+   * - ``f+1``
+     - quantizer output: 16 levels, the index and valid, driving ``level_``
+       of all four partitions
+   * - ``f+2``
+     - level mirror of each partition, which is the partition's input
+       register for ``level_``
+
+Stage 6 of a pass that loads at edge ``x`` uses the mirror as loaded at edge
+``x-1`` or earlier, so an update at ``f`` is used by passes sampled at
+``f+3`` or later. The levels and the live mask are sampled once per pass, at
+stage 6, and later stages use only that sample. No register may be added on
+this path, because the sampling rule at the ports would change.
+
+``link_up`` is registered at its pins in ``link_clk`` (128 capture flops,
+reset by the link reset synchronized into ``link_clk``). Each bit then passes
+its own ``sync_bit`` into ``core_clk``. A core register follows, which forces
+every bit to 0 while the ``core_clk`` copy of the link reset is asserted, and
+drives ``link_live`` of all four partitions. Each partition registers
+``link_live`` at its edge before stage 6 uses it. The bits are synchronized
+one by one, which is correct because every link's state is independent of the
+others.
+
+Floorplan
+---------
+
+Die and partitions
+~~~~~~~~~~~~~~~~~~
+
+The die is a rectangle of about 562 x 256 um (estimate), 2.2:1, whose long
+south edge abuts the cell-switch core. The four partitions stand side by side
+along the north, 12 um apart, with partition ``p`` as near the mask pins of
+pipe ``p`` as the pin order allows. The south strip below them holds all of
+the top's logic and the group table banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (estimate)
+     - derivation
+   * - partition core
+     - about 22,650 um2 (129 x 176 um)
+     - (1.2 x synthesized cell area + SRAM area) / 0.46, with 4,000 um2 of
+       cells and four SRAMs of 1,404 um2
+   * - partition
+     - 131 x 178 um
+     - core plus 1 um on each side
+   * - south strip
+     - full width, 76 um tall
+     - track count at the bank row, see `Strip height`_
+   * - die width
+     - 562 um
+     - 4 x 131 um + 3 x 12 um channels + 1 um at each side
+   * - die height
+     - 256 um
+     - 178 um + 76 um + 1 um at each side
+
+The factor 1.2 allows for scan, the clock tree and repair growing the
+synthesized area. The utilization of 46% counts cells with taps, excluding
+fill and decap, plus SRAMs, over the core, and it is judged at the routed
+database. The outline is fixed at RTL freeze from the measured areas.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+``fakeram_256x128`` is 16.72 x 84 um with all pins on one long edge on M4,
+and it blocks M1 to M4. The four SRAMs stand in two columns of two along the
+west and east edges of the core, with pins facing the centre. The west column
+is mirrored. A column is 168 um tall, which leaves 4 um at each end of the
+176 um core. Resolver ``r`` is placed next to its SRAM. The queue, the merge,
+the level mirror and the input and output registers sit along the south edge.
+About 540 signal pins share the 131 um south edge on M5, with M3 where needed.
+Five resolvers would need three SRAMs in a column, 252 um, and the partition
+would have to be redrawn.
+
+Strip height
+~~~~~~~~~~~~
+
+``fakeram_256x64`` is 16.72 x 42 um with its pins on one long edge on M4. The
+eight banks stand in a row in the north part of the strip, centred under
+partitions 1 and 2, with a pin-access channel on each bank's pin side. The
+row spans about x = 182 to 380 um. Over a bank the top can route east to west
+on M6 only, because the bank blocks M1 to M4 and the partitions own M1 to M6
+above the strip. The band below the banks carries the other east-west nets on
+M2, M4 and M6.
+
+The height comes from a north-south cut through a bank near the middle of the
+row. The nets that cross it are counted as an upper bound: each pipe's request
+and return is counted whole, and so are the masks of pipes 2 and 3, whose
+partitions do not stand above their mask pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets crossing the cut
+     - wires
+   * - level broadcast (valid, index, 16 levels)
+     - 36
+   * - live mask
+     - 128
+   * - requests, 4 pipes (valid, group, ``hash[6:0]``, tag, grant, passes)
+     - 116
+   * - returns, 4 pipes (the ``req_`` bus)
+     - 308
+   * - row bus to partitions 0 and 1
+     - 78
+   * - read-back data and ``row_write_done`` from partitions 0 and 1
+     - 132
+   * - config port to the banks with its read data, tokens and init
+     - 150
+   * - masks of pipes 2 and 3 (valid, links, tag, no-route)
+     - 276
+   * - total
+     - 1,224
+
+The usable tracks are counted from the pitches of the ASAP7 technology LEF
+(M2 0.036 um, M4 0.048 um, M6 0.064 um). In the band the standard-cell rows
+take three quarters of M2 for pins, and the band's own logic and the power
+grid's vias take half of M4 and M6. Over a bank the grid's straps to the
+bank's supply pins take a quarter of M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - layer
+     - tracks
+     - usable share (estimate)
+     - usable tracks
+   * - over a bank, 42 um
+     - M6
+     - 656
+     - 75%
+     - 492
+   * - band, 30 um
+     - M2
+     - 833
+     - 25%
+     - 208
+   * - band, 30 um
+     - M4
+     - 625
+     - 50%
+     - 312
+   * - band, 30 um
+     - M6
+     - 469
+     - 50%
+     - 234
+   * - total
+     -
+     -
+     -
+     - 1,246
+
+A band of 30 um is the smallest whole figure that carries the 1,224 nets. With
+2 um kept clear above and below the bank row, the strip is 30 + 42 + 4 =
+76 um tall. The top's 13,000 cells fill only a small part of the strip, and
+its height is set by routing, not by area.
+
+Pin map
+~~~~~~~
+
+The south edge carries every wide interface in the switch core's order,
+taken from its port list. Within each interface the pins follow the port
+list, pipe 0 first and bit 0 first, from west to east. Pins are on M5, and
+positions are x from the west corner, refined by the pin script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - base revision (um)
+     - after the ECO (um)
+     - pins
+   * - lookups
+     - 8 to 48
+     - 8 to 48
+     - 132
+   * - masks, pipes 0 to 3, about 68 um each
+     - 56 to 330
+     - 56 to 330
+     - 552
+   * - fill levels
+     - 340 to 380
+     - 460 to 500
+     - 132
+   * - link-up
+     - 386 to 426
+     - 386 to 426
+     - 128
+   * - free
+     - 460 to 500
+     - 340 to 380
+     -
+   * - config
+     - 508 to 548
+     - 508 to 548
+     - 136
+
+The west edge carries ``core_clk``, ``core_rst_n``, ``link_clk``,
+``link_rst_n``, ``scan_en``, ``scan_in[36:0]`` and ``scan_out[36:0]``. Port
+registers fill the rows along the south edge under their pins. The fill input
+registers are the exception. They are placed between the base and the ECO fill
+pin spans, so that both revisions reach them. The quantizer sits by the fill
+pins, the synchronizers by the link-up pins and the config decoder at the east
+end.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route signals on M1 to M6 and carry their supply straps up to M6.
+The top routes signals on M1 to M7, and M8 and M9 carry power only. The top
+grid reaches the partitions' M6 straps through M7. The top is fed from a bump
+array with each rail's bumps 50 um apart.
+
+Timing plan
+-----------
+
+Each level has one SDC per mode, in ps, arranged by clock and interface.
+Setup and hold are met in every mode at the slow and the fast corner, with
+extracted parasitics and 5% OCV. At most 35% of the cells are SLVT. The SRAM
+models are typical-only abstracts (clock to output 218 ps). Every path through
+an SRAM is therefore an estimate.
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+Every top port is registered next to its pin. Each port path is a short wire
+between the pin and a register that sits near the mean clock arrival.
+The budget is the share of the period given to the switch core, set as the
+input or output delay. The switch core drives every input through a
+``BUFx2_ASAP7_75t_R`` and loads every output with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - base revision
+     - after the ECO
+   * - ``lookup_valid``, ``lookup_group``, ``lookup_hash``, ``lookup_tag``
+       (input)
+     - ``func``
+     - 45% (409 ps)
+     - 45% (409 ps)
+   * - ``lookup_ready`` (output)
+     - ``func``
+     - 45% (409 ps)
+     - 45% (409 ps)
+   * - ``mask_valid``, ``mask_links``, ``mask_tag``, ``mask_no_route``
+       (output)
+     - ``func``
+     - 45% (409 ps)
+     - 55% (500 ps)
+   * - ``fill_valid``, ``fill_index``, ``fill_level`` (input)
+     - ``func``
+     - 40% (364 ps)
+     - 50% (455 ps)
+   * - ``cfg_in_valid``, ``cfg_in_first``, ``cfg_in_last``, ``cfg_in_data``,
+       ``cfg_out_ready`` (input)
+     - ``func``
+     - 50% (455 ps)
+     - 50% (455 ps)
+   * - ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_first``,
+       ``cfg_out_last``, ``cfg_out_data`` (output)
+     - ``func``
+     - 50% (455 ps)
+     - 50% (455 ps)
+   * - ``link_up`` (input, ``link_clk``)
+     - ``func``
+     - 50% (3,200 ps)
+     - 50% (3,200 ps)
+   * - ``scan_in`` (input), ``scan_out`` (output)
+     - ``shift``
+     - 50% (5,000 ps)
+     - 50% (5,000 ps)
+
+``scan_en`` is constant in each mode. The reset pins are asynchronous and end
+in synchronizers, as do the 128 paths from ``link_clk`` into ``core_clk``.
+Each of these paths is bounded by a maximum delay of one period of the
+capturing clock, and the synchronizer is the written reason.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition input is registered at the partition's edge and every output
+comes from a register. Each boundary path runs from a register in one level
+to a register in the other within one cycle. The top's share is its wire
+across the strip, whose length the floorplan fixes. The partition's share is
+the short path between its pin and its port register. Each group of partition
+ports gets its input or output delay from the top's share, so that the two
+shares and the uncertainty add up to one period.
+
+Long paths across the strip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The longest boundary and top paths each cross the strip in one cycle. Their
+wire lengths are estimates from the pin map, the bank row and the partition
+positions (partition ``p`` spans x = 1 + 143p to 132 + 143p um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - wire (estimate)
+   * - skid head to a bank's address pins, through arbitration and the
+       request crossbar
+     - up to 370 um
+   * - bank grant back to the skid and the ready register
+     - up to 370 um
+   * - bank read data through the return crossbar to the return register
+       below each partition
+     - up to 360 um
+   * - return register to the partition's ``req_`` ports
+     - about 125 um
+   * - partition mask output register to the mask register at the pins
+     - up to 375 um (pipe 3)
+   * - quantizer to the level mirrors
+     - up to 490 um
+   * - live register to the partitions' ``link_live`` ports
+     - up to 470 um
+   * - config decoder to and from the row ports of partition 0
+     - up to 590 um
+
+The top's clock tree balances each partition's clock pin against the
+partition's own insertion delay. A flat timing run reads the netlists and
+parasitics of both levels and checks the boundary paths end to end.
+
+Power and IR drop
+-----------------
+
+For power analysis each ``fakeram_256x128`` adds 3.5 mW and each
+``fakeram_256x64`` adds 2 mW at full rate, which is 14 mW in each partition
+and 16 mW in the top's banks (estimate). The logic's power comes from the
+workload run of the bench.
+
+The static IR drop of each rail is at most 3% across both levels, because the
+drops add. The partition takes 0.5%, measured from its M6 straps, and the top
+takes 2.5%, measured from the bumps to the partitions' straps and its own
+cells. The bumps are modelled as source points on the M9 straps under each
+pad.
+
+The top's analysis sees each partition as an abstract macro, which draws no
+current unless it is given one. Each partition instance is therefore given its
+own total power from the partition's workload run, SRAMs included, drawn at
+its straps, and the top's analysis fails without that figure. The sign-off
+command takes a hardened block's own run as its default power, and this is to
+be confirmed at the first IR run.
+
+Test and scan
+-------------
+
+The design has full scan. Chains hold at most about 600 flops each and never
+mix clock domains. Each partition brings eight chains to its own scan ports,
+and the top carries them to the west edge. The top adds four chains of its
+``core_clk`` flops and one chain of its ``link_clk`` flops, which makes 37.
+Chains are inserted after synthesis, and the RTL declares the scan ports with
+the outputs tied low.
+
+The testbench is self-checking against a SystemVerilog reference model and is
+written from the interface document, apart from the RTL. It tests each reset
+alone in mid-traffic, and an access in the first cycle after each reset
+ends. Its workload run prints these figures, and a
+further window mixes groups of one to seven devices with row writes at full
+offered load and checks every latency. The latency figures are taken by device
+count, so that a change in the number of passes cannot hide a miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - meaning
+     - limit
+   * - ``FIGURE lookups_per_kcycle N``
+     - lookups accepted per 1,000 cycles over a steady window of at least
+       4,000 cycles, four pipes, groups of 1 to 4 devices, no bank conflict
+       and no config traffic
+     - at least 4,000
+   * - ``FIGURE wide_lookups_per_kcycle N``
+     - the same with groups of 5 to 7 devices
+     - at least 2,000
+   * - ``FIGURE latency_cycles N``
+     - the largest latency of a group of up to four devices in the windows
+       without bank conflicts, the mixed one included
+     - at most 13
+   * - ``FIGURE wide_latency_cycles N``
+     - the same for groups of five to seven devices
+     - at most 14
+
+The project's own scripts cover a scan shift simulation through every
+chain, a short four-state simulation in which no control output is unknown
+after reset, flat timing across the hierarchy, and a check in CI that holds
+the placed design to the floorplan and scan targets.
+
+ECO
+---
+
+The switch core's floorplan revision moves its fill-level pins about 120 um
+east, and the block is delivered in both revisions. The ECO starts from the
+frozen base database of the top and changes nothing in the partitions.
+
+* The fill pins move from 340 to 380 um into the span kept free at 460 to
+  500 um.
+* Masks meet an output delay of 55% (500 ps) and fill levels an input delay
+  of 50% (455 ps).
+* The clock tree is frozen. No clock buffer or clock gate is added, moved or
+  resized, and any new flop joins an existing clock leaf and scan chain.
+* Partition instances and SRAMs stay where they are.
+* At most 2% of the top's instances are added or moved, about 260 (estimate).
+* The ECO netlist is proved equivalent to the frozen design.
+
+The base revision is laid out for this. The mask output registers sit at the
+mask pins, which leaves the slack for 55%, and the fill input registers sit
+between the old and new fill spans. The ECO is therefore mainly pin moves,
+buffering and rerouting. The frozen design's RTL and scripts stay as they are,
+and the ECO is a script on its database. Its sign-off configuration names
+what is frozen and includes its own limits file, with the tighter budgets,
+ahead of the base limits, because the first entry that matches a port binds.
