@@ -212,8 +212,10 @@ first pass is sampled at ``M - 6`` and its second at ``M - 5``.
 * A change of ``link_up`` that is held for at least two ``link_clk`` periods is
   used by every pass sampled at least two ``link_clk`` periods plus eight
   ``core_clk`` periods after the change, and by none sampled before it.
-* A rise or fall of ``link_rst_n`` acts on the live mask within the same
-  bounds.
+* A fall of ``link_rst_n`` acts on the live mask within the same bounds. A
+  rise acts within three ``link_clk`` periods plus eight ``core_clk`` periods,
+  because the link-side reset synchronizer must release before ``link_up`` is
+  captured again.
 
 Lookups
 -------
