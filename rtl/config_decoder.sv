@@ -108,6 +108,8 @@ module config_decoder
   logic [1:0]                 reply_index;
   logic                       reply_start;
   logic                       out_transfer;
+  logic                       reply_load;
+  logic                       reply_more;
 
   // Register the input beat
   always_ff @(posedge clock) begin
@@ -408,7 +410,10 @@ module config_decoder
     end
   end
 
+  // Load each beat only after the previous one has gone, so that cfg_out_ready
+  // reaches a few control flops and not the 64-bit data register.
   assign out_transfer = cfg_out_valid && cfg_out_ready;
+  assign reply_load = !cfg_out_valid && reply_more;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -416,23 +421,29 @@ module config_decoder
       cfg_out_first <= 1'b0;
       cfg_out_last <= 1'b0;
       reply_index <= '0;
+      reply_more <= 1'b0;
     end else if (reply_start) begin
       cfg_out_valid <= 1'b1;
       cfg_out_first <= 1'b1;
       cfg_out_last <= reply_beats == 2'd1;
       reply_index <= '0;
+      reply_more <= reply_beats != 2'd1;
     end else if (out_transfer) begin
-      cfg_out_valid <= !cfg_out_last;
+      cfg_out_valid <= 1'b0;
       cfg_out_first <= 1'b0;
-      cfg_out_last <= !cfg_out_last && (reply_index + 2'd2 == reply_beats);
+      cfg_out_last <= 1'b0;
+    end else if (reply_load) begin
+      cfg_out_valid <= 1'b1;
+      cfg_out_last <= reply_index + 2'd2 == reply_beats;
       reply_index <= reply_index + 2'd1;
+      reply_more <= reply_index + 2'd2 != reply_beats;
     end
   end
 
   always_ff @(posedge clock) begin
     if (reply_start) begin
       cfg_out_data <= header;
-    end else if (out_transfer && !cfg_out_last) begin
+    end else if (reply_load) begin
       cfg_out_data <= (reply_index == 2'd0) ? data_low : data_high;
     end
   end

@@ -11,7 +11,7 @@ package mgt_pkg;
   localparam int LEVEL_BITS = 2;
 
   // resolvers per partition, set from first-synthesis cell counts
-  localparam int RESOLVERS = 4;
+  localparam int RESOLVERS = 5;
 
   // lookup fields
   localparam int GROUP_BITS = 11;
@@ -54,7 +54,7 @@ package mgt_pkg;
   localparam int INIT_CYCLES = 256;
 
   // scan chains
-  localparam int PARTITION_SCAN_CHAINS = 8;
+  localparam int PARTITION_SCAN_CHAINS = 9;
   localparam int TOP_CORE_SCAN_CHAINS = 4;
   localparam int LINK_SCAN_CHAINS = 1;
   localparam int SCAN_CHAINS = PIPES * PARTITION_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + LINK_SCAN_CHAINS;

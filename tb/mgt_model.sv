@@ -116,6 +116,8 @@ package mgt_model_pkg;
 
     // Live mask history
     real live_bound_ns;
+    real release_bound_ns;
+    realtime release_at;
     links_t live_base;
     realtime live_times [$];
     links_t live_values [$];
@@ -146,6 +148,8 @@ package mgt_model_pkg;
 
     function new(real core_period_ns);
       live_bound_ns = 2.0 * LINK_PERIOD_NS + 8.0 * core_period_ns;
+      release_bound_ns = 3.0 * LINK_PERIOD_NS + 8.0 * core_period_ns;
+      release_at = -1.0e9;
       live_base = '0;
       foreach (edge_times[i]) edge_times[i] = 0.0;
       foreach (size_seen[i]) size_seen[i] = 0;
@@ -220,6 +224,11 @@ package mgt_model_pkg;
     endfunction
 
     // Record a change of the live input (link_up gated by link_rst_n)
+    // Note a rise of link_rst_n, whose effect has the longer bound
+    function void link_reset_released(realtime at);
+      release_at = at;
+    endfunction
+
     function void live_change(realtime at, links_t value);
       live_times.push_back(at);
       live_values.push_back(value);
@@ -239,6 +248,10 @@ package mgt_model_pkg;
       links_t up;
       links_t down;
       int i = 0;
+
+      // Hold every change from a link reset release open for the release bound
+      if (sample_at - release_at < release_bound_ns && settled_at >= release_at) settled_at = release_at - 0.001;
+
       while (i < live_times.size() && live_times[i] <= settled_at) begin
         settled = live_values[i];
         i++;

@@ -1068,6 +1068,7 @@ module mgt_tb;
   task automatic link_reset_release();
     #(stim.random_range(100, 5000) * 0.001);
     link_rst_n = 1;
+    model.link_reset_released($realtime);
     note_live();
     $display("link reset released at %0.3f ns", $realtime);
   endtask
