@@ -1,0 +1,86 @@
+# Moissac-MGT top level
+
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT := $(abspath $(TOP_FLOW)/../..)
+FLOW_SCRIPTS := $(PROJECT)/flow/scripts
+
+# Design
+export DESIGN_NAME = mgt
+export PLATFORM = asap7
+export SYNTH_HDL_FRONTEND = slang
+TOP_MODULES = mgt bank_arbiter clock_gate config_decoder group_bank init_sequencer link_status_sync \
+	load_quantizer lookup_ingress mask_output request_crossbar reset_sync return_crossbar sync_bit
+export VERILOG_FILES = $(PROJECT)/rtl/mgt_pkg.sv $(TOP_MODULES:%=$(PROJECT)/rtl/%.sv)
+export SDC_FILE = $(PROJECT)/constraints/mgt.func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# Partition views
+# The partition's flow writes its LEF and one Liberty view a corner. Synthesis takes the
+# partition from its Liberty, so none of its RTL is read here.
+PARTITION_VIEWS ?= $(PROJECT)/build/resolver_partition/views
+PARTITION_LEF ?= $(PARTITION_VIEWS)/resolver_partition.lef
+PARTITION_SLOW_LIB ?= $(PARTITION_VIEWS)/resolver_partition_slow.lib
+PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/resolver_partition_fast.lib
+BANK_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(BANK_LIB) $(PARTITION_SLOW_LIB)
+
+# Corners and threshold voltages
+# Synthesis maps at the slow corner, and every later stage times slow and fast.
+# The bank SRAM has a typical view only, so both corners read it.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB) $(PARTITION_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB) $(PARTITION_FAST_LIB)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+# The strip height comes from the east-west track count at the bank row.
+export STRIP_HEIGHT = 76
+export CHANNEL_WIDTH = 12
+export DIE_WIDTH = 562
+export DIE_EDGE = 1.152
+export CORE_MARGIN = 0.54
+export BANK_CHANNEL = 10
+export BANK_GAP = 2
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_V = M5
+export IO_PLACER_H = M4
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan
+# Chains 0 to 31 run through the partitions. The top stitches its own four core chains and one link chain.
+export SCAN_ENABLE = scan_en
+export SCAN_CHAINS = core_clk 32 4 link_clk 36 1
+export SCAN_CHAIN_LIMIT = 600
+export SCAN_NO_CHAIN_END = *first_stage*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY = 0.50
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_PIN = clk
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/congestion.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl

@@ -1,0 +1,15 @@
+# Top-level targets
+
+MGT_REPORTS = $(BUILD)/mgt/reports/asap7/mgt/$(VARIANT)
+
+# Layout pictures of the globally routed top
+# The global route's hook saves them full size; the run records keep small copies.
+.PHONY: mgt-pictures
+mgt-pictures:
+	for picture in placed congestion; do \
+		test -f $(MGT_REPORTS)/$$picture.png || { echo "mgt-pictures: no $$picture.png, run make mgt-grt first"; exit 1; }; \
+		convert $(MGT_REPORTS)/$$picture.png -strip -resize 900x -colors 64 runs/mgt_$$picture.png; \
+		size=$$(stat -c %s runs/mgt_$$picture.png); \
+		test $$size -lt 300000 || { echo "mgt-pictures: runs/mgt_$$picture.png has $$size bytes"; exit 1; }; \
+		echo "mgt-pictures: runs/mgt_$$picture.png, $$size bytes"; \
+	done
