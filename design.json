@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/mgt/config.mk",
     "sdc": [
-      "constraints/mgt.func.sdc",
-      "constraints/mgt.shift.sdc"
+      "constraints/mgt.func.sdc"
     ]
   },
   "goal": {

@@ -62,8 +62,7 @@
   "flow": {
     "config": "flow/resolver_partition/config.mk",
     "sdc": [
-      "constraints/resolver_partition.func.sdc",
-      "constraints/resolver_partition.shift.sdc"
+      "constraints/resolver_partition.func.sdc"
     ]
   },
   "goal": {

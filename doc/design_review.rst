@@ -27,8 +27,8 @@ specification*. Runs marked "not yet run" have not been run.
        using a backlog register and a ready rule that admit a lookup only when
        its wait cannot exceed D = 3. The partition queue has D + 1 entries and
        an overflow assertion.
-     - Bench, workload run: mixed window with back-to-back two-pass groups,
-       the latency figures, the queue assertion.
+     - ``+test=workload``: mixed window with back-to-back two-pass groups
+       and the latency figures. The queue assertion in every run.
    * - 2
      - Device 9 reaches live links 3 and 40 at levels 0 and 1. One stage finds
        level 0 present, the quantizer then raises link 3 to level 1, and a
@@ -37,19 +37,19 @@ specification*. Runs marked "not yet run" have not been run.
      - serious
      - Every link's live bit and level are sampled once per pass, at the
        resolver's first stage, and later stages use only that sample.
-     - Bench: fill updates timed against each pass's sampling edge, checked
-       against the reference model.
+     - ``+test=levels``: a level change swept across the sampling edges,
+       checked against the reference model.
    * - 3
      - A core reset falls between a group-write header and its data beat.
        After the init the decoder takes the data beat as a header, and if its
-       bits decode as a row write, the next header is written into all 16
-       copies. An unknown opcode misframes the stream the same way.
+       bits decode as a row write, the next header is written into all
+       twenty copies. An unknown opcode misframes the stream the same way.
      - serious
      - Packets and replies carry first and last flags. A malformed packet has
        no effect and no reply, and the decoder drops beats until the next
        packet start (see row 14).
-     - Bench: core reset mid-packet, unknown opcode and the other malformed
-       packets.
+     - ``+test=core_reset``: core reset mid-packet. ``+test=malformed``:
+       unknown opcodes and the other malformed packets.
    * - 4
      - A cut through the bank row carried about 1,080 east-west nets (256 level
        bits, 128 live bits, a pipe's masks, records, row bus, config and
@@ -59,13 +59,18 @@ specification*. Runs marked "not yet run" have not been run.
      - The quantizer broadcasts each 16-link update on about 36 wires, and
        every partition holds its own copy of the levels. The strip is sized
        at 76 um from a track count, and the die grows to about 562 x 256 um.
-     - Top global route: overflow and congestion map (not yet run).
+     - Top global route: overflow and congestion map. Run
+       ``mgt-base-grt-1``, with four-resolver partitions, had no overflow and
+       used at most 46% of the free east-west tracks at the bank row.
    * - 5
      - With three resolvers, two passes resolve devices 0 to 5, and device 6
        is dropped without ``no_route``.
      - serious if 3 is chosen
-     - A group takes max(1, ceil(count / ``RESOLVERS``)) passes, up to three.
-     - Bench: seven-device groups in the workload run's mixed window.
+     - A group takes max(1, ceil(count / ``RESOLVERS``)) passes. Five
+       resolvers are chosen, so groups of 0 to 5 members take one pass and
+       groups of 6 or 7 take two.
+     - ``+test=groups``: records of six and seven members.
+       ``+test=workload``: the wide window and the mixed window.
    * - 6
      - Writing one 64-bit half to ``fakeram_256x128`` stores all 128 bits, so
        the other half is lost, and lookups between two half writes see
@@ -74,7 +79,7 @@ specification*. Runs marked "not yet run" have not been run.
      - Each partition stages both halves and writes the whole row when the
        row-write token arrives. A lone half is never written, and an
        assertion fires if a token finds the row incomplete.
-     - Bench: row rewrite with read-back of both halves.
+     - ``+test=config``: a row rewritten in both halves and read back.
    * - 7
      - The ECO configuration includes the base limits, whose mask and fill
        entries match first, so its 55% and 50% entries never apply. A mask
@@ -111,9 +116,12 @@ specification*. Runs marked "not yet run" have not been run.
      - Three 84 um SRAMs in one column need 252 um in a 176 um partition
        core.
      - moderate
-     - The partition floorplan is drawn for four resolvers, and five would
-       need a new one.
-     - Floorplan check in CI.
+     - Five resolvers are chosen, and the partition is redrawn. Two columns
+       of two SRAMs stand along the west and east edges with their pins
+       facing the centre, and the fifth stands upright in the north half
+       between them with its pins facing west. Each copy is beside its
+       resolver.
+     - Floorplan check in CI (not yet run with five resolvers).
    * - 12
      - The locked cell counts are twice the estimates, and the size check
        allows 1.5 times that.
@@ -130,15 +138,17 @@ specification*. Runs marked "not yet run" have not been run.
      - serious
      - The decoder handles one packet at a time and sends the next row only
        after all four partitions have pulsed ``row_write_done``.
-     - Bench: two rows rewritten back to back while one pipe is idle and
-       another has two-pass groups queued, then all sixteen copies read back.
+     - ``+test=config``: two rows rewritten back to back while pipe 0 is
+       idle and pipe 1 has two-pass groups queued, then every copy read
+       back.
    * - 14
      - After a core reset the decoder cannot tell a packet start from the
        rest of a packet that the reset cut.
      - serious
      - ``cfg_in_first`` and ``cfg_out_first`` are added. After a reset the
        decoder drops beats until one carries ``cfg_in_first``.
-     - Bench: core reset mid-packet.
+     - ``+test=core_reset``: core reset mid-packet. ``+test=malformed``:
+       recovery with whole packets.
    * - 15
      - A row write meets two-pass groups and a one-pass group takes 14 cycles.
        With ``lookup_ready`` registered the real D is 3, not 2, and a token
@@ -146,7 +156,7 @@ specification*. Runs marked "not yet run" have not been run.
      - serious
      - D is 3 with no spare register, and a token's slot is made by lowering
        ``lookup_ready`` first, so no accepted lookup waits for a token.
-     - Bench, workload run: mixed window with row writes.
+     - ``+test=workload``: mixed window with row writes.
    * - 16
      - The top's IR-drop analysis has no current for the four partitions,
        since a partition is an abstract macro there. The top's drop is then
@@ -164,7 +174,7 @@ specification*. Runs marked "not yet run" have not been run.
        counted by passes, and a mixed window without seven-device groups,
        would not show it.
      - serious
-     - ``RESOLVERS`` is 4. Three is excluded by latency, and five needs a
-       redrawn floorplan. The latency limits are by device count, and the
-       mixed window includes seven-device groups.
-     - Bench, workload run: latency figures and the mixed window.
+     - ``RESOLVERS`` is 5, chosen from the first-synthesis counts, and three
+       is excluded by latency. The latency limits are by device count, and
+       the mixed window includes seven-device groups.
+     - ``+test=workload``: latency figures and the mixed window.

@@ -3,7 +3,7 @@ Moissac-MGT integration notes
 
 Moissac-MGT is delivered as one hard block, ``mgt``, of about 562 x 256 um
 (estimate until the outline is fixed at RTL freeze). It contains four copies
-of the hardened resolver partition and 24 SRAMs. You place it with its long
+of the hardened resolver partition and 28 SRAMs. You place it with its long
 south edge against the cell-switch core. This note tells you what to connect
 and how. The behaviour at the ports is specified in *Moissac-MGT interface*,
 and the port budgets in *Moissac-MGT specification*, Top port budgets.
@@ -49,10 +49,13 @@ Bring the block up as follows:
    do not want their reset values.
 
 You can reset either domain alone while the other runs. A core reset loses
-every lookup in flight and any packet or reply in progress. It also clears the
-tables, and you must configure the block again afterwards. A link reset makes
-every link read as down, and lookups then return ``mask_no_route`` until the
-links are seen up again.
+every lookup in flight and any packet or reply in progress, and no result
+appears from the third ``core_clk`` edge after ``core_rst_n`` falls. It also
+clears the tables, and you must configure the block again afterwards. A link
+reset makes every link read as down, and lookups then return
+``mask_no_route`` until the links are seen up again. That takes up to three
+``link_clk`` periods plus eight ``core_clk`` periods after ``link_rst_n``
+rises.
 
 Pin order
 ---------
@@ -91,7 +94,7 @@ only the fill pins move. Use the revision whose pin order matches the switch
 core that you place.
 
 The west edge carries ``core_clk``, ``core_rst_n``, ``link_clk``,
-``link_rst_n``, ``scan_en``, ``scan_in[36:0]`` and ``scan_out[36:0]``.
+``link_rst_n``, ``scan_en``, ``scan_in[40:0]`` and ``scan_out[40:0]``.
 
 The budgets assume that the switch core drives every input through a
 ``BUFx2_ASAP7_75t_R`` and loads every output with 4 fF. If your drivers or
@@ -106,12 +109,13 @@ stream. Mark the header with ``cfg_in_first`` and the last beat with
 ``cfg_in_last``. A single-beat packet carries both.
 
 The block takes one packet at a time. After the last beat of a packet it holds
-``cfg_in_ready`` low until the last beat of the reply has been taken. Send a
-packet, wait for its reply, and then send the next. A write is seen by every
-lookup accepted after the reply's last beat. The reply is therefore your
-confirmation that the write is in force on all four pipes. You may hold
-``cfg_out_ready`` low, but the block takes no new packet until you accept the
-reply.
+``cfg_in_ready`` low until the last beat of the reply has been taken. Reply
+beats come at most every other cycle, with ``cfg_out_valid`` low for one cycle
+after each beat is taken. Send a packet, wait for its reply, and then send the
+next. A write is seen by every lookup accepted after the reply's last beat.
+The reply is therefore your confirmation that the write is in force on all
+four pipes. You may hold ``cfg_out_ready`` low, but the block takes no new
+packet until you accept the reply.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +132,7 @@ reply.
      - one lookup slot on the named pipe
 
 When a link fails, rewrite the row of every device that the failure affects,
-one row-write packet per device. When its reply arrives, all sixteen copies
+one row-write packet per device. When its reply arrives, all twenty copies
 of that row hold the new contents.
 
 A malformed packet has no effect and no reply. Give your driver a time-out
@@ -139,7 +143,7 @@ full.
 Scan
 ----
 
-The block has 37 scan chains. Hold ``scan_en`` low in functional mode. For
+The block has 41 scan chains. Hold ``scan_en`` low in functional mode. For
 shift, drive ``scan_en`` high and run both clocks at 100 MHz. The
 ``link_clk`` chain shifts on ``link_clk``.
 
@@ -149,13 +153,13 @@ shift, drive ``scan_en`` high and run both clocks at 100 MHz. The
    * - bits of ``scan_in`` and ``scan_out``
      - chain
      - clock
-   * - ``[8*p + c]``, ``p`` = 0 to 3, ``c`` = 0 to 7
+   * - ``[9*p + c]``, ``p`` = 0 to 3, ``c`` = 0 to 8
      - chain ``c`` of partition ``u_partition<p>``
      - ``core_clk``
-   * - ``[35:32]``
+   * - ``[39:36]``
      - the top's ``core_clk`` flops
      - ``core_clk``
-   * - ``[36]``
+   * - ``[40]``
      - the top's ``link_clk`` flops
      - ``link_clk``
 
@@ -170,8 +174,8 @@ apart, and it distributes power on M8 and M9. Its static IR drop is held to
 3% per rail from the bumps inward, which is 2.5% in the top and 0.5% inside
 each partition. The drop up to the bumps is yours to budget.
 
-For power analysis the SRAMs draw 72 mW at full rate (estimate), which is
-3.5 mW for each of the 16 reachability copies and 2 mW for each of the eight
+For power analysis the SRAMs draw 86 mW at full rate (estimate), which is
+3.5 mW for each of the 20 reachability copies and 2 mW for each of the eight
 group table banks. The total power comes from the workload run of the block's
 testbench and has not been measured yet.
 

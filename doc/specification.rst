@@ -18,7 +18,8 @@ Levels and instances
 --------------------
 
 The design has two levels. The resolver partition is hardened once and placed
-four times, one copy per pipe.
+four times, one copy per pipe. Each partition holds five resolvers, and each
+resolver has its own copy of the reachability table.
 
 .. list-table::
    :header-rows: 1
@@ -26,27 +27,60 @@ four times, one copy per pipe.
    * - level
      - module
      - instances
-     - cells (estimate)
+     - cells at first synthesis
+     - cells planned (estimate)
      - memories
    * - top
      - ``mgt``
      - 1
-     - 13,000 of its own
+     - 9,891 of its own
+     - 13,000
      - 8 ``fakeram_256x64`` (group table banks)
    * - partition
      - ``resolver_partition``
      - ``u_partition0`` to ``u_partition3``
+     - 21,527 each
      - 24,000 each
-     - 4 ``fakeram_256x128`` (reachability copies)
+     - 5 ``fakeram_256x128`` (reachability copies)
 
-The whole design holds about 109,000 cells and 24 SRAMs.
+At first synthesis the design holds about 96,000 cells, against about 109,000
+planned, and 28 SRAMs. These counts leave out the SRAMs and come before scan,
+the clock tree and repair.
 
-``RESOLVERS`` is a parameter of ``resolver_partition``. Its default comes from
-the package ``mgt_pkg`` and is 4. The top passes no override and counts passes
-with the package value. The partition RTL also works with 3 and 5, so that
-trial synthesis can measure their areas. Three resolvers are excluded by
-latency (see `Latency`_), and five would need a redrawn partition floorplan
-(see `Partition floorplan`_). Everything below assumes 4.
+Resolvers per partition
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``RESOLVERS`` is a parameter of ``resolver_partition``. Its value of 5 comes
+from the package ``mgt_pkg``, and the top passes no override and counts passes
+with the package value. The value was chosen from a first synthesis of the
+partition with each accepted number of resolvers. The partition sizes follow
+from the outline rule in `Die and partitions`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RESOLVERS``
+     - cells
+     - cell area (um2)
+     - partition at 46% (estimate)
+   * - 3
+     - 14,048
+     - 1,895
+     - 82 x 178 um
+   * - 4
+     - 17,154
+     - 2,326
+     - 106 x 178 um
+   * - 5
+     - 21,527
+     - 2,863
+     - 131 x 178 um
+
+Five comes nearest the estimate of 24,000 cells, and it is the only value that
+keeps the planned outline. Four partitions of 106 um would make a die about
+461 um wide, 1.8:1, which no longer reaches the south-edge pin map (see `Pin
+map`_). Three resolvers are also excluded by latency (see `Latency`_). The
+partition RTL still builds with 3 and 4.
 
 Clocks, modes and resets
 ------------------------
@@ -84,8 +118,12 @@ thresholds, levels and the live mask. Wide data registers are not reset.
 No port accepts a transfer while the logic behind it is in reset.
 ``lookup_ready`` and ``cfg_in_ready`` are gated with the output of the
 internal reset flop and fall in the same cycle as the internal reset
-rises. When a core reset ends, an init sequence of 256 cycles clears all eight
-banks in the top and every reachability copy in the partitions. Each partition
+rises, at the second edge after ``core_rst_n`` falls. The result outputs
+``mask_valid`` and ``cfg_out_valid`` are registers that the internal reset
+clears, so they fall one edge later, at the third.
+
+When a core reset ends, an init sequence of 256 cycles clears all eight banks
+in the top and every reachability copy in the partitions. Each partition
 writes zero rows at addresses 0 to 255 in step with the top. The ready outputs
 rise only after the init.
 
@@ -159,7 +197,7 @@ is read and written in the same cycle.
    * - live register
      - the live mask as received from the top
    * - resolvers
-     - ``RESOLVERS`` copies, each with its own ``reach_ram``
+     - five, each with its own ``reach_ram``
    * - merge
      - ORs the resolvers' picks, with an accumulator for two-pass groups
    * - row staging, write and read-back
@@ -193,7 +231,7 @@ register of its path loads, for a one-pass group with nothing ahead of it.
      - partition
    * - 5
      - reachability SRAM address latch. The pass sequencer sends member
-       ``r + 4*pass`` to resolver ``r``
+       ``r + 5*pass`` to resolver ``r``
      - partition
    * - 6
      - row AND live, with the live mask and levels sampled, and one
@@ -213,12 +251,13 @@ register of its path loads, for a one-pass group with nothing ahead of it.
      - mask register at the mask pins
      - top
 
-The switch core samples the mask at edge 11. A two-pass group runs its passes
-through the resolvers in consecutive cycles. The merge holds the first pass's
-OR in an accumulator and presents the result one cycle after a one-pass group
-would. Each resolver stage is 128 bits wide and shallow: an AND and a 2-bit
-compare per link, four 128-input ORs, and a wrapped priority pick built as a
-parallel prefix.
+The switch core samples the mask at edge 11. A group of up to five members
+takes one pass through the five resolvers, and a group of six or seven takes
+two. A two-pass group runs its passes through the resolvers in consecutive
+cycles. The merge holds the first pass's OR in an accumulator and presents the
+result one cycle after a one-pass group would. Each resolver stage is 128 bits
+wide and shallow: an AND and a 2-bit compare per link, four 128-input ORs, and
+a wrapped priority pick built as a parallel prefix.
 
 A resolver whose member index is at or above the count stays idle. A count of
 0 still takes one slot and gives an empty mask with ``no_route``.
@@ -241,7 +280,7 @@ and 4 are therefore taken before the count is known. This number, D, is 3.
 It would be 2 only if ``lookup_ready`` were a combinational function of the
 return register, but it is a registered output.
 
-With four resolvers each of those three lookups adds at most one extra pass,
+With five resolvers each of those three lookups adds at most one extra pass,
 so a lookup waits at most 3 cycles without bank conflicts. The worst latency
 is 13 for a one-pass group and 14 for a two-pass group, which are exactly the
 limits. There is no spare register. A register added before the return
@@ -264,8 +303,8 @@ A slot is the cycle in which the ingress issues its skid head, or a token, to
 the bank arbiters. A lookup issued in slot ``k`` has its bank address latched
 at edge ``k+1``, sits in the stage-2 register in cycle ``k+1``, and is in the
 return register in cycle ``k+2``. The number of passes of a slot is 0 when it
-is empty, 1 for a token or a lookup with a count up to 4, and 2 for a count of
-5 to 7.
+is empty, 1 for a token or a lookup with a count up to 5, and 2 for a count of
+6 or 7.
 
 .. list-table::
    :header-rows: 1
@@ -306,6 +345,11 @@ three. A stream of one-pass groups keeps the backlog at zero and ready high,
 so each pipe takes one lookup per cycle. A stream of two-pass groups raises
 the backlog by one per group, and the rule admits one every two cycles, which
 is the partition's rate.
+
+Without bank conflicts or configuration traffic, each pipe therefore takes one
+lookup per cycle for groups of up to five devices, and one every two cycles
+for groups of six or seven. With groups of up to five, the four pipes take
+4.4 billion lookups/s at 1.1 GHz.
 
 Row writes and read-backs take slots of their own as tokens. The config
 decoder asks an ingress for a token, on all four pipes for a row write and on
@@ -355,9 +399,8 @@ A read-back sends one ``row_valid`` beat with ``row_write`` low, carrying
 ``row_address`` and ``row_resolver``, to all partitions. The decoder asks for
 a token on the named pipe only. The token reads the copy given by the last
 ``row_valid`` beat, and the partition returns two cycles of ``row_read_valid``
-with ``row_read_data``, links 63 to 0 first. A resolver number of
-``RESOLVERS`` or more returns zeros. The decoder captures both beats and
-replies.
+with ``row_read_data``, links 63 to 0 first. A resolver number of 5 or more
+returns zeros. The decoder captures both beats and replies.
 
 Because a token is one slot of its pipe's stream, a row write is ordered
 against that pipe's lookups, and it can never fall between the two passes of
@@ -372,6 +415,11 @@ Configuration stream. Every packet and reply is framed by a first and a last
 flag (``cfg_in_first`` and ``cfg_in_last``, ``cfg_out_first`` and
 ``cfg_out_last``). ``cfg_in_ready`` is low from the last beat of a packet
 until the last beat of its reply has been taken.
+
+A reply has one idle cycle between its beats. Each beat is loaded into
+``cfg_out_data`` only in the cycle after the previous one has been taken, so
+that ``cfg_out_ready`` reaches a few control flops and not the 64-bit data
+register. A three-beat reply therefore takes at least five cycles.
 
 Group writes and reads take one arbitrated bank cycle. Threshold writes and
 reads use the registers ``T1`` to ``T3`` in the quantizer. Row writes and
@@ -418,6 +466,12 @@ drives ``link_live`` of all four partitions. Each partition registers
 one by one, which is correct because every link's state is independent of the
 others.
 
+A change of ``link_up`` reaches the passes within two ``link_clk`` periods
+plus eight ``core_clk`` periods. A rise of ``link_rst_n`` takes one
+``link_clk`` period longer, three plus eight, because the capture flops stay
+in reset until the ``link_clk`` synchronizer releases them, and only then
+sample ``link_up`` again.
+
 Floorplan
 ---------
 
@@ -437,9 +491,10 @@ the top's logic and the group table banks.
      - size (estimate)
      - derivation
    * - partition core
-     - about 22,650 um2 (129 x 176 um)
-     - (1.2 x synthesized cell area + SRAM area) / 0.46, with 4,000 um2 of
-       cells and four SRAMs of 1,404 um2
+     - about 22,700 um2 (129 x 176 um)
+     - (1.2 x synthesized cell area + SRAM area) / 0.46, with 2,863 um2 of
+       cells at first synthesis and five SRAMs of 1,404.5 um2. The height is
+       set by the SRAM columns (see `Partition floorplan`_).
    * - partition
      - 131 x 178 um
      - core plus 1 um on each side
@@ -458,18 +513,41 @@ synthesized area. The utilization of 46% counts cells with taps, excluding
 fill and decap, plus SRAMs, over the core, and it is judged at the routed
 database. The outline is fixed at RTL freeze from the measured areas.
 
+The die leaves each partition at most 131 um of width, so this outline has
+almost no margin. A core of 129 x 176.3 um at 46% holds five SRAMs and about
+2,870 um2 of synthesized cells. A larger cell area at RTL freeze widens the die
+beyond 562 um.
+
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-``fakeram_256x128`` is 16.72 x 84 um with all pins on one long edge on M4,
-and it blocks M1 to M4. The four SRAMs stand in two columns of two along the
-west and east edges of the core, with pins facing the centre. The west column
-is mirrored. A column is 168 um tall, which leaves 4 um at each end of the
-176 um core. Resolver ``r`` is placed next to its SRAM. The queue, the merge,
-the level mirror and the input and output registers sit along the south edge.
-About 540 signal pins share the 131 um south edge on M5, with M3 where needed.
-Five resolvers would need three SRAMs in a column, 252 um, and the partition
-would have to be redrawn.
+``fakeram_256x128`` is 16.72 x 84 um with all its pins on one long edge on
+M4, and it blocks M1 to M4. Four of the five copies stand in two columns of
+two along the west and east edges of the core, with their pins facing the
+centre, and the west column is mirrored. Resolvers 0 and 1 use the west
+column, south and north, and resolvers 2 and 3 the east column, north and
+south. The fifth copy, for resolver 4, stands upright between the columns in
+the north half, level with the upper copies and unmirrored, so that its pins
+face west. Each resolver is placed beside its copy's pins.
+
+The columns set the core's height. Two copies take 168 um, 10 rows (2.7 um)
+separate them, and a strip of 20 rows (5.4 um) runs along the south edge under
+the columns. In whole rows of 0.27 um this is 176.3 um, and the width of
+129 um follows from the core area.
+
+The channel between the columns is 129 - 2 x 16.72 = 95.6 um wide. In the north
+half the fifth copy takes 16.7 um of it and leaves 78.9 um. The pins of
+resolvers 1 and 4 face the part west of the fifth copy, and those of resolver
+2 the part east of it, so the fifth copy stands with two thirds of the free
+width (about 53 um) to its west and one third (about 26 um) to its east. The
+south half of the channel is open for its full width. The queue, the merge,
+the level mirror and the input and output registers sit there and in the
+strip, along the south edge.
+
+All 544 ports of the partition sit on its 131 um south edge on M5, which has
+about 2,700 tracks. From west to east they run scan, requests, masks, clock
+and reset, rows, levels and the live mask, so that the masks leave near the
+middle of the edge.
 
 Strip height
 ~~~~~~~~~~~~
@@ -597,7 +675,7 @@ positions are x from the west corner, refined by the pin script.
      - 136
 
 The west edge carries ``core_clk``, ``core_rst_n``, ``link_clk``,
-``link_rst_n``, ``scan_en``, ``scan_in[36:0]`` and ``scan_out[36:0]``. Port
+``link_rst_n``, ``scan_en``, ``scan_in[40:0]`` and ``scan_out[40:0]``. Port
 registers fill the rows along the south edge under their pins. The fill input
 registers are the exception. They are placed between the base and the ECO fill
 pin spans, so that both revisions reach them. The quantizer sits by the fill
@@ -690,12 +768,73 @@ the short path between its pin and its port register. Each group of partition
 ports gets its input or output delay from the top's share, so that the two
 shares and the uncertainty add up to one period.
 
+An input's budget is 70 ps of clock to output at the top's register plus
+0.8 ps/um of repeated M5 wire at SS, over the longest route to any of the four
+instances, rounded up. An output's budget is the same wire plus 30 ps of setup
+at the top's register. The routes assume partitions no wider than 131 um,
+partition ``p`` spanning x = 1 + 143p to 132 + 143p um, with their south edge
+76 um above the die's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - top end
+     - wire (estimate)
+     - budget (``func``)
+   * - ``req_``
+     - in
+     - return register below the partition
+     - 125 um
+     - 170 ps
+   * - ``level_``
+     - in
+     - quantizer, between the base and the ECO fill pins (x = 420 um)
+     - 486 um
+     - 460 ps
+   * - ``link_live``
+     - in
+     - live register by the link-up pins (x = 406 um)
+     - 472 um
+     - 450 ps
+   * - ``row_valid``, ``row_write``, ``row_address``, ``row_half``,
+       ``row_data``, ``row_resolver``
+     - in
+     - config decoder at the east end (x = 528 um)
+     - 589 um
+     - 545 ps
+   * - ``row_write_done``, ``row_read_valid``, ``row_read_data``
+     - out
+     - config decoder
+     - 589 um
+     - 505 ps
+   * - ``mask_``
+     - out
+     - mask register at the pipe's pins
+     - 375 um (pipe 3)
+     - 330 ps
+   * - ``core_rst_n``, ``scan_en``, ``scan_in``
+     - in
+     - west edge
+     - 610 um
+     - 560 ps
+   * - ``scan_out``
+     - out
+     - west edge
+     - 610 um
+     - 530 ps
+
+Every minimum delay is 0, because the fastest clock to output of the top's
+register, about 25 ps at the fast corner, is spent on the 30 ps of skew allowed
+between port registers. A ``BUFx2_ASAP7_75t_R`` drives each input, and each
+output sees 10 fF, a top repeater within 50 um.
+
 Long paths across the strip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The longest boundary and top paths each cross the strip in one cycle. Their
-wire lengths are estimates from the pin map, the bank row and the partition
-positions (partition ``p`` spans x = 1 + 143p to 132 + 143p um).
+The longest paths inside the top each cross the strip in one cycle. Their wire
+lengths are estimates from the pin map and the bank row.
 
 .. list-table::
    :header-rows: 1
@@ -710,16 +849,6 @@ positions (partition ``p`` spans x = 1 + 143p to 132 + 143p um).
    * - bank read data through the return crossbar to the return register
        below each partition
      - up to 360 um
-   * - return register to the partition's ``req_`` ports
-     - about 125 um
-   * - partition mask output register to the mask register at the pins
-     - up to 375 um (pipe 3)
-   * - quantizer to the level mirrors
-     - up to 490 um
-   * - live register to the partitions' ``link_live`` ports
-     - up to 470 um
-   * - config decoder to and from the row ports of partition 0
-     - up to 590 um
 
 The top's clock tree balances each partition's clock pin against the
 partition's own insertion delay. A flat timing run reads the netlists and
@@ -729,9 +858,9 @@ Power and IR drop
 -----------------
 
 For power analysis each ``fakeram_256x128`` adds 3.5 mW and each
-``fakeram_256x64`` adds 2 mW at full rate, which is 14 mW in each partition
-and 16 mW in the top's banks (estimate). The logic's power comes from the
-workload run of the bench.
+``fakeram_256x64`` adds 2 mW at full rate, which is 17.5 mW in each partition
+and 16 mW in the top's banks, 86 mW in all (estimate). The logic's power
+comes from the workload run of the bench.
 
 The static IR drop of each rail is at most 3% across both levels, because the
 drops add. The partition takes 0.5%, measured from its M6 straps, and the top
@@ -750,19 +879,23 @@ Test and scan
 -------------
 
 The design has full scan. Chains hold at most about 600 flops each and never
-mix clock domains. Each partition brings eight chains to its own scan ports,
-and the top carries them to the west edge. The top adds four chains of its
-``core_clk`` flops and one chain of its ``link_clk`` flops, which makes 37.
-Chains are inserted after synthesis, and the RTL declares the scan ports with
-the outputs tied low.
+mix clock domains. A partition has 5,209 flops at first synthesis, which
+would make chains of 651 on eight ports, so each partition has nine chains of
+about 580 flops on ``scan_in[8:0]`` and ``scan_out[8:0]``. The top carries them
+to the west edge and adds four chains of its own ``core_clk`` flops and one of
+its ``link_clk`` flops, 41 in all. Bit ``[9*p + c]`` of the top's ``scan_in``
+and ``scan_out`` carries chain ``c`` of partition ``p``, bits ``[39:36]`` the
+top's ``core_clk`` chains and bit ``[40]`` its ``link_clk`` chain. Chains are
+inserted after synthesis, and the RTL declares the scan ports with the outputs
+tied low.
 
 The testbench is self-checking against a SystemVerilog reference model and is
 written from the interface document, apart from the RTL. It tests each reset
 alone in mid-traffic, and an access in the first cycle after each reset
 ends. Its workload run prints these figures, and a
 further window mixes groups of one to seven devices with row writes at full
-offered load and checks every latency. The latency figures are taken by device
-count, so that a change in the number of passes cannot hide a miss.
+offered load and checks every latency. A group of five devices takes one
+pass, so it is held to the one-pass limit.
 
 .. list-table::
    :header-rows: 1
@@ -772,18 +905,18 @@ count, so that a change in the number of passes cannot hide a miss.
      - limit
    * - ``FIGURE lookups_per_kcycle N``
      - lookups accepted per 1,000 cycles over a steady window of at least
-       4,000 cycles, four pipes, groups of 1 to 4 devices, no bank conflict
+       4,000 cycles, four pipes, groups of 1 to 5 devices, no bank conflict
        and no config traffic
      - at least 4,000
    * - ``FIGURE wide_lookups_per_kcycle N``
-     - the same with groups of 5 to 7 devices
+     - the same with groups of 6 or 7 devices
      - at least 2,000
    * - ``FIGURE latency_cycles N``
-     - the largest latency of a group of up to four devices in the windows
+     - the largest latency of a group of up to five devices in the windows
        without bank conflicts, the mixed one included
      - at most 13
    * - ``FIGURE wide_latency_cycles N``
-     - the same for groups of five to seven devices
+     - the same for groups of six or seven devices
      - at most 14
 
 The project's own scripts cover a scan shift simulation through every
@@ -805,7 +938,8 @@ frozen base database of the top and changes nothing in the partitions.
 * The clock tree is frozen. No clock buffer or clock gate is added, moved or
   resized, and any new flop joins an existing clock leaf and scan chain.
 * Partition instances and SRAMs stay where they are.
-* At most 2% of the top's instances are added or moved, about 260 (estimate).
+* At most 2% of the top's instances are added or moved. The first top
+  placement had 24,259 instances with tap cells, which allows about 485.
 * The ECO netlist is proved equivalent to the frozen design.
 
 The base revision is laid out for this. The mask output registers sit at the
