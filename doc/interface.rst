@@ -171,7 +171,8 @@ its 16 links to the number of thresholds ``T1``, ``T2`` and ``T3`` that the
 link's 8-bit fill level reaches or exceeds. The thresholds need not be ordered.
 After a core reset the thresholds are ``T1 = 0x40``, ``T2 = 0x80`` and
 ``T3 = 0xC0``, and every level is 0. A threshold change applies to later
-updates only. ``fill_valid`` has no ready, and every update is taken.
+updates only. ``fill_valid`` has no ready, and every update is taken outside
+a core reset (see `Resets`_).
 
 The live mask holds ``link_up`` as seen in the core clock domain. While
 ``link_rst_n`` is low, or while its release has not yet been seen by both
@@ -210,8 +211,9 @@ first pass is sampled at ``M - 6`` and its second at ``M - 5``.
 * A fill update transferred at edge ``f`` is used by every pass sampled at edge
   ``f + 3`` or later, and by none sampled earlier.
 * A change of ``link_up`` that is held for at least two ``link_clk`` periods is
-  used by every pass sampled at least two ``link_clk`` periods plus eight
-  ``core_clk`` periods after the change, and by none sampled before it.
+  used by every pass sampled from two ``link_clk`` periods plus eight
+  ``core_clk`` periods after the change until a later change of that bit is
+  used, and by none sampled before it.
 * A fall of ``link_rst_n`` acts on the live mask within the same bounds. A
   rise acts within three ``link_clk`` periods plus eight ``core_clk`` periods,
   because the link-side reset synchronizer must release before ``link_up`` is
@@ -354,8 +356,14 @@ low for at least three edges of both ``link_clk`` and ``core_clk``.
 
 Core reset. From the second ``core_clk`` edge after ``core_rst_n`` falls,
 ``lookup_ready`` and ``cfg_in_ready`` are low, and from the third edge
-``mask_valid`` and ``cfg_out_valid`` are low as well. Lookups and packets accepted before that, and any reply in progress, are
-lost: no mask is presented for them, and a cut reply has no last beat. The
+``mask_valid`` and ``cfg_out_valid`` are low as well. Because the pin is
+synchronized, the second edge can become the third when ``core_rst_n`` falls
+close to an edge. A lookup whose result is due before ``mask_valid`` falls is
+presented normally; every other lookup accepted before the reset is lost, with
+no mask. A packet in progress is lost whole, and a cut reply has no last beat.
+Fill updates are not taken while the core is in reset and may be dropped
+during the init sequence; every update from the first edge at which
+``lookup_ready`` is high is taken. The
 group table, reachability table, levels and thresholds return to their reset
 values: after ``core_rst_n`` rises, an init sequence of 256 cycles clears every
 record and row, and ``lookup_ready`` and ``cfg_in_ready`` rise within 262

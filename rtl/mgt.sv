@@ -49,6 +49,7 @@ module mgt
 
   // Resets
   logic core_reset;
+  logic config_reset;
   logic link_reset;
   logic link_reset_core;
 
@@ -111,6 +112,15 @@ module mgt
     .clock(core_clk),
     .reset_pin_n(core_rst_n),
     .reset(core_reset)
+  );
+
+  // Give the config decoder its own synchronizer at the east end, because
+  // cfg_in_ready is gated by the reset flop and a shared flop at the west
+  // edge would put about 500 um of wire on that output path.
+  reset_sync u_config_reset (
+    .clock(core_clk),
+    .reset_pin_n(core_rst_n),
+    .reset(config_reset)
   );
 
   reset_sync u_link_reset (
@@ -267,7 +277,7 @@ module mgt
   // Configuration
   config_decoder u_config (
     .clock(core_clk),
-    .reset(core_reset),
+    .reset(config_reset),
     .scan_en(scan_en),
     .init_active(init_active),
     .init_address(init_address),
