@@ -178,3 +178,97 @@ specification*. Runs marked "not yet run" have not been run.
        is excluded by latency. The latency limits are by device count, and
        the mixed window includes seven-device groups.
      - ``+test=workload``: latency figures and the mixed window.
+
+Review of the five-resolver change
+----------------------------------
+
+Choosing five resolvers changed the partition floorplan, the scan chains and
+the reply timing, so the changed plan was reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 32 25
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 18
+     - The port registers sit along a 540 um edge fed from the west, so at
+       least 420 ps of clock insertion reaches the config registers. If port
+       budgets counted from the clock pin, the mask output after the ECO
+       (55%) could not be met.
+     - serious
+     - No change. Every port budget counts from the mean clock arrival at
+       the level's port registers (``at_mean_arrival`` in each SDC), and the
+       port registers are held to 30 ps of that mean.
+     - Sign-off ``clocks`` and ``sdc`` checks at both levels (not yet run
+       after the clock tree).
+   * - 19
+     - ``cfg_in_ready`` is gated by the internal reset flop, which served the
+       whole top from the west edge: about 70 + 0.8 x 508 + 15 = 491 ps
+       against 427 ps available at the 50% budget.
+     - moderate
+     - The config decoder has its own reset synchronizer at the east end.
+       The interface allows the second or the third edge for the fall.
+     - Top placement timing; ``+test=core_reset``.
+   * - 20
+     - The bank grant acts on the skid in the same cycle, so the loop from a
+       skid head at the west edge to bank 7's arbiter and back is one path of
+       about 724 um.
+     - moderate
+     - No change yet. The arbiters are placed by the tool between the skid
+       heads and the banks, and the first top placement met this loop.
+     - Top timing after the clock tree (not yet run).
+   * - 21
+     - The strip's cut count leaves out the scan and reset nets of partitions
+       2 and 3 and the top's chains, about 48 nets, which takes the count
+       above the 1,246 usable tracks.
+     - moderate
+     - No change. The top's global route crossed the bank row at 46% of the
+       free east-west tracks at most, without overflow.
+     - Run ``mgt-base-grt-1``; repeated with five-resolver partitions.
+   * - 22
+     - Scan flops, taps, the clock tree and hold repair grow the cells past
+       the 1.2 factor, so a core sized from synthesis is above 46% at
+       routing.
+     - moderate
+     - Open. The outline is fixed at RTL freeze from the routed area of the
+       five-resolver partition, with the growth factor measured there.
+     - Floorplan check in CI; routed utilization (not yet run).
+   * - 23
+     - Two 84 um SRAMs stacked over a 20-row south strip need 176.1 um, and
+       a 178 um partition leaves a 176.0 um core.
+     - minor
+     - The outline script makes the core from the row count that the stack
+       needs (176.3 um), and placement found the stack legal.
+     - Run ``place-5``.
+   * - 24
+     - Nine chains of 600 flops leave 191 flops of margin at 5,209 flops.
+     - minor
+     - No change. The chains are built from the placed flops, and the
+       floorplan check holds each chain to 600.
+     - Floorplan check in CI.
+   * - 25
+     - A ``link_up`` pulse held two ``link_clk`` periods ends before the
+       interface's settling bound, which then promised the old value after
+       the pulse.
+     - minor
+     - The interface now bounds each change until the bit's next change is
+       used.
+     - ``+test=links``.
+   * - 26
+     - A lookup accepted seven or eight edges before a core reset is still
+       presented, and fill updates are dropped during the reset, while the
+       interface said every such lookup is lost and every update taken.
+     - minor
+     - The interface now states both, and the first fill update taken after
+       a reset.
+     - ``+test=core_reset``.
+   * - 27
+     - A window of an odd number of cycles measures two-pass throughput
+       just under the limit of 2,000 with the pipes in phase.
+     - minor
+     - The workload run measures over whole pairs of cycles.
+     - ``+test=workload``.
