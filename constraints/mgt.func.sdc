@@ -63,7 +63,7 @@ set_output_delay {*}$outside -min 0 $config_outputs
 # scan_en free, gives the rest of the period to the wires to the partitions.
 set core_scan_inputs [get_ports scan_en]
 set core_scan_outputs {}
-for {set chain 0} {$chain < 36} {incr chain} {
+for {set chain 0} {$chain < 40} {incr chain} {
     lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -80,10 +80,10 @@ set_input_delay {*}$link_outside -max 3200 [get_ports link_up*]
 set_input_delay {*}$link_outside -min 0 [get_ports link_up*]
 
 # Link chain's pins
-set_input_delay {*}$link_outside -max 40 [get_ports {scan_in[36]}]
-set_input_delay {*}$link_outside -min 0 [get_ports {scan_in[36]}]
-set_output_delay {*}$link_outside -max 40 [get_ports {scan_out[36]}]
-set_output_delay {*}$link_outside -min 0 [get_ports {scan_out[36]}]
+set_input_delay {*}$link_outside -max 40 [get_ports {scan_in[40]}]
+set_input_delay {*}$link_outside -min 0 [get_ports {scan_in[40]}]
+set_output_delay {*}$link_outside -max 40 [get_ports {scan_out[40]}]
+set_output_delay {*}$link_outside -min 0 [get_ports {scan_out[40]}]
 
 # Asynchronous inputs
 # Start each reset pin at its own clock's edge, so that its paths have an origin for the bounds below.

@@ -61,9 +61,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Scan
-# Chains 0 to 31 run through the partitions. The top stitches its own four core chains and one link chain.
+# Chains 0 to 35 run through the partitions, nine each. The top stitches its own four core chains and one link chain.
 export SCAN_ENABLE = scan_en
-export SCAN_CHAINS = core_clk 32 4 link_clk 36 1
+export SCAN_CHAINS = core_clk 36 4 link_clk 40 1
 export SCAN_CHAIN_LIMIT = 600
 export SCAN_NO_CHAIN_END = *first_stage*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
