@@ -1,0 +1,184 @@
+# Moissac-MGT build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(PROJECT)/build
+LEVELS := resolver_partition mgt
+export TMPDIR := /tmp
+
+# Flow runs
+# Runs use a fixed thread count, because placement changes with it.
+RESOLVERS ?=
+VARIANT ?= $(if $(RESOLVERS),resolvers$(RESOLVERS),base)
+NUM_CORES ?= 8
+PLACED ?= 3_3_place_gp
+VIEW_STAGE ?= 3_place
+
+# Cells that no level uses
+# The platform assigns DONT_USE_CELLS in its own configuration, so the list goes on the command line.
+# DFFHQx4 has no scan twin, and no scan flop has an asynchronous reset.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7* DFFASRHQNx1_ASAP7*
+
+flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/$(1) \
+	FLOW_VARIANT=$(VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	$(if $(RESOLVERS),RESOLVERS=$(RESOLVERS))
+results = $(BUILD)/$(1)/results/asap7/$(1)/$(VARIANT)
+logs = $(BUILD)/$(1)/logs/asap7/$(1)/$(VARIANT)
+
+.PHONY: help
+help:
+	@echo "make bench                  run the testbench"
+	@echo "make LEVEL-STAGE            run one stage of a level, LEVEL is one of $(LEVELS)"
+	@echo "                            and STAGE one of synth, floorplan, global-place, place, cts, grt"
+	@echo "make resolver_partition-views"
+	@echo "                            write the partition's LEF and slow, fast and typical Liberty for the top"
+	@echo "make resolver_partition-picture"
+	@echo "                            draw the placed partition into runs/"
+	@echo "make ci                     everything that CI runs"
+	@echo "make ci-flow                the partition through global placement, with the flow checks"
+	@echo "make check-floorplan        hold the placed partition to the floorplan and scan targets"
+	@echo "make check-floorplan-case   show that check failing on a bad floorplan"
+	@echo "make early                  signoff's early checks on every level"
+
+# Testbench
+.PHONY: bench
+bench:
+	bash tb/run.sh
+
+# Partition views for the top
+# Each corner is written in a session of its own, since with several corners loaded every view gets the slow clock-to-output.
+VIEWS := $(BUILD)/resolver_partition/views
+PARTITION_VIEWS := $(VIEWS)/resolver_partition.lef $(foreach corner,slow fast typ,$(VIEWS)/resolver_partition_$(corner).lib)
+mgt_needs := $(PARTITION_VIEWS)
+
+.PHONY: resolver_partition-views
+resolver_partition-views: $(PARTITION_VIEWS)
+
+$(PARTITION_VIEWS) &: $(call results,resolver_partition)/$(VIEW_STAGE).odb $(PROJECT)/flow/scripts/write_views.tcl
+	mkdir -p $(VIEWS)
+	for corner in slow fast typ; do \
+		$(call flow,resolver_partition) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_views.tcl \
+			RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=$(VIEW_STAGE).odb VIEWS_DIR=$(VIEWS); \
+	done
+
+# Stages of a level
+# A stage target always reruns its stage, on the database of the stage before it. That database is built
+# where it is missing, and synthesis is also rerun after a change to the RTL or the constraints, which it
+# copies into its database. Later databases never rebuild the earlier ones.
+RTL := $(wildcard $(PROJECT)/rtl/*.sv)
+missing = $(if $(wildcard $(1)),,$(1))
+
+define level_stages
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts $(1)-grt
+
+$(1)-synth: $($(1)_needs)
+	$(call flow,$(1)) clean_synth
+	$(call flow,$(1)) synth
+
+$(call results,$(1))/1_synth.odb $(call results,$(1))/1_2_yosys.v &: $(RTL) $(wildcard $(PROJECT)/constraints/$(1).*.sdc) | $($(1)_needs)
+	$(call flow,$(1)) synth
+
+$(1)-floorplan: $(call results,$(1))/1_synth.odb
+	$(call flow,$(1)) do-floorplan
+
+$(call results,$(1))/2_floorplan.odb: $(call missing,$(call results,$(1))/1_synth.odb)
+	$(call flow,$(1)) do-floorplan
+
+$(1)-global-place: $(call results,$(1))/2_floorplan.odb
+	$(call flow,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(call results,$(1))/3_3_place_gp.odb: $(call missing,$(call results,$(1))/2_floorplan.odb)
+	$(call flow,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(1)-place: $(call results,$(1))/2_floorplan.odb
+	$(call flow,$(1)) do-place
+
+$(call results,$(1))/3_place.odb: $(call missing,$(call results,$(1))/2_floorplan.odb)
+	$(call flow,$(1)) do-place
+
+$(1)-cts: $(call results,$(1))/3_place.odb
+	$(call flow,$(1)) do-cts
+
+$(call results,$(1))/4_cts.odb: $(call missing,$(call results,$(1))/3_place.odb)
+	$(call flow,$(1)) do-cts
+
+$(1)-grt: $(call results,$(1))/4_cts.odb
+	$(call flow,$(1)) do-grt
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
+
+# Checks on a placed level
+# The flow checks read the database against each mode's committed constraints.
+define level_checks
+.PHONY: $(1)-check-flow $(1)-check-floorplan
+
+$(1)-check-flow: $(call results,$(1))/$(PLACED).odb
+	for sdc in $(wildcard $(PROJECT)/constraints/$(1).*.sdc); do \
+		$(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/check_flow.tcl \
+			RUN_LOG_NAME_STEM=check_flow_$$$$(basename $$$$sdc .sdc) CHECK_DATABASE=$(PLACED).odb CHECK_SDC=$$$$sdc; \
+	done
+
+$(1)-check-floorplan: $(call results,$(1))/$(PLACED).odb
+	$(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl \
+		RUN_LOG_NAME_STEM=check_floorplan CHECK_DATABASE=$(PLACED).odb
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
+
+.PHONY: check-floorplan check-floorplan-case
+check-floorplan: resolver_partition-check-floorplan
+
+# Show the check failing on a partition whose west SRAM is not mirrored
+check-floorplan-case: $(call results,resolver_partition)/$(PLACED).odb
+	if $(call flow,resolver_partition) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl \
+		RUN_LOG_NAME_STEM=check_floorplan_case CHECK_DATABASE=$(PLACED).odb \
+		CHECK_CASE=$(PROJECT)/tests/cases/unmirrored_sram.tcl; then \
+		echo "check-floorplan-case: the check passed a bad floorplan"; exit 1; \
+	fi
+	grep -q "^FAIL macro orientation" $(call logs,resolver_partition)/check_floorplan_case.log
+	@echo "check-floorplan-case: the check failed on the bad floorplan, as it must"
+
+# Picture of the placed partition
+.PHONY: resolver_partition-picture
+resolver_partition-picture: $(call results,resolver_partition)/3_place.odb
+	$(call flow,resolver_partition) 3_place.odb.def
+	klayout -zz -r $(PROJECT)/flow/scripts/layout_picture.py \
+		-rd def_file=$(call results,resolver_partition)/3_place.odb.def \
+		-rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
+		-rd picture_width=500 \
+		-rd png_file=$(PROJECT)/runs/resolver_partition_placed.png
+
+# Partition flow for CI
+.PHONY: ci-flow
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory resolver_partition-synth resolver_partition-floorplan resolver_partition-global-place \
+		resolver_partition-check-flow PLACED=3_3_place_gp; \
+	echo "ci-flow: $$(( $$(date +%s) - start )) s"
+
+# Early sign-off checks
+.PHONY: early
+# Each level is checked even where the other fails.
+early: $(call results,resolver_partition)/$(PLACED).odb $(call results,mgt)/1_2_yosys.v
+	status=0; \
+	signoff run signoff/resolver_partition.toml --early $(call results,resolver_partition)/$(PLACED).odb || status=1; \
+	signoff run signoff/mgt.toml --early $(call results,mgt)/1_2_yosys.v || status=1; \
+	exit $$status
+
+# Everything that CI runs
+# The top's synthesis reads views of the globally placed partition, which CI builds anyway.
+.PHONY: ci
+ci:
+	for config in signoff/resolver_partition.toml signoff/mgt.toml; do \
+		signoff run $$config --only lock,design,bench; \
+	done
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-case PLACED=3_3_place_gp
+	$(MAKE) --no-print-directory early PLACED=3_3_place_gp VIEW_STAGE=3_3_place_gp

@@ -1,0 +1,73 @@
+# Resolver partition
+
+PARTITION_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT := $(abspath $(PARTITION_FLOW)/../..)
+FLOW_SCRIPTS := $(PROJECT)/flow/scripts
+
+# Design
+export DESIGN_NAME = resolver_partition
+export PLATFORM = asap7
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT)/rtl/mgt_pkg.sv $(filter-out %/mgt_pkg.sv,$(wildcard $(PROJECT)/rtl/*.sv))
+export VERILOG_TOP_PARAMS = $(if $(RESOLVERS),RESOLVERS $(RESOLVERS))
+export SDC_FILE = $(PROJECT)/constraints/resolver_partition.func.sdc
+export FLOW_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Corners and threshold voltages
+# Synthesis maps at the slow corner, and every later stage times slow and fast.
+# The typical corner serves only the views for the top. The SRAM has a typical view only, so every corner reads it.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis
+# The stock adder map and the ABC pass inside synth give slow logic on this kit.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+export OUTLINE_UTILIZATION = 0.46
+export OUTLINE_GROWTH = 1.2
+export CORE_MARGIN = 1
+export SOUTH_STRIP_ROWS = 20
+export SRAM_GAP_ROWS = 10
+export PRE_FLOORPLAN_TCL = $(PARTITION_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PARTITION_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PARTITION_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Scan
+export SCAN_ENABLE = scan_en
+export SCAN_CHAINS = core_clk 0 9
+export SCAN_CHAIN_LIMIT = 600
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(PARTITION_FLOW)/pins.tcl
+export IO_PLACER_V = M5
+export IO_PLACER_H = M4
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
+
+# Clock tree
+# The SRAMs stay on the tree builder's own macro tree. Hung on a register branch instead, the north
+# SRAMs, over 90 um from any register, slowed their branch and left hold 107 ps short.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl

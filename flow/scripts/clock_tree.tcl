@@ -1,0 +1,22 @@
+# Clock tree plan
+
+# Estimate clock wires as M5, which the tree uses, in place of the platform's 51 ohm/um.
+set_wire_rc -clock -layer M5
+
+# Detach the clock pins named by SRAM_CLOCK_PIN
+# The tree builder gives SRAMs a macro tree of their own that can arrive far from the registers'
+# tree, so each such pin is hung on the branch of an ungated leaf once the tree is built.
+set ::detached_clock_pins {}
+set pin_name [env_var_or_empty SRAM_CLOCK_PIN]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {$pin_name eq "" || ![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  lappend ::detached_clock_pins $iterm
+  $iterm disconnect
+}
+puts "Clock tree: [llength $::detached_clock_pins] SRAM clock pins detached"

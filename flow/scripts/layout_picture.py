@@ -1,0 +1,47 @@
+# Layout picture
+
+import pya
+
+# Read the placed DEF with the kit's LEF, without supply or signal wiring
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.produce_special_routing = False
+options.lefdef_config.produce_routing = False
+
+view = pya.LayoutView()
+index = view.load_layout(def_file, options, True)
+layout = view.cellview(index).layout()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.clear_layers()
+
+# Show the outline, each cell by its threshold voltage, the SRAMs and the pins
+shown = [
+    ("OUTLINE", 0x000000, 1),
+    ("M4.OBS", 0x808080, 0),
+    ("LVTN.OBS", 0x3060c0, 0),
+    ("RVTN.OBS", 0x30a050, 0),
+    ("SLVTN.OBS", 0xd04030, 0),
+    ("M5.PIN", 0xc08000, 0),
+]
+layers = {info.name: info for info in layout.layer_infos()}
+for name, colour, hollow in shown:
+    info = layers[name]
+    node = pya.LayerPropertiesNode()
+    node.name = name
+    node.source = f"{info.layer}/{info.datatype}@{index + 1}"
+    node.fill_color = colour
+    node.frame_color = colour
+    node.dither_pattern = 1 if hollow else 0
+    node.width = 1
+    view.insert_layer(view.end_layers(), node)
+
+# Write a small PNG at the die's aspect
+view.max_hier()
+die = layout.top_cell().dbbox()
+view.zoom_box(die.enlarged(1.0, 1.0))
+width = int(picture_width)
+height = int(width * (die.height() + 2.0) / (die.width() + 2.0))
+view.save_image(png_file, width, height)
+print(f"Picture: {png_file}, {width} x {height}")

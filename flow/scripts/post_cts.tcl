@@ -1,0 +1,103 @@
+# Clock tree completion
+
+set block [ord::get_db_block]
+
+# Tell whether a clock net lies behind a clock gate
+proc gated {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+      }
+    }
+    if {$input eq ""} {
+      return 1
+    }
+    set net [$input getNet]
+  }
+  return 1
+}
+
+# Find the net that feeds a leaf's buffer, or the leaf itself where the port drives that buffer
+proc branch_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] == 0} {
+          return [$input getNet]
+        }
+      }
+    }
+  }
+  return $net
+}
+
+# Collect the tree's ungated leaves, at registers and clock gates, with their drivers' places
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $leaves $net]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![gated $net]} {
+      dict set leaves $net [[$iterm getInst] getLocation]
+    }
+  }
+}
+
+# Hang each SRAM clock pin on the branch that feeds the nearest ungated leaf
+# A branch arrives one buffer ahead of the leaves, which takes hold time off the
+# paths into the SRAM, where its 50 ps of hold needs buffers, and gives it to its read paths.
+foreach iterm $::detached_clock_pins {
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set nearest ""
+  set distance 0
+  dict for {net location} $leaves {
+    lassign $location leaf_x leaf_y
+    set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $d < $distance} {
+      set nearest $net
+      set distance $d
+    }
+  }
+  if {$nearest eq ""} {
+    error "no ungated leaf for [[$iterm getInst] getName]"
+  }
+  set branch [branch_of $nearest]
+  $iterm connect $branch
+  puts "Clock tree: [[$iterm getInst] getName] on [$branch getName], [expr {$distance / [$block getDbUnitsPerMicron]}] um from its leaf"
+}
+
+# Time the built tree against the port budgets
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_tns
+report_wns

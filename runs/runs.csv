@@ -1,0 +1,25 @@
+run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
+synth-resolvers3-a,resolver_partition,synth,,,,,,1895.0,14048,first synthesis with RESOLVERS = 3; RTL before the merge change
+synth-resolvers4-a,resolver_partition,synth,,,,,,2326.5,17154,first synthesis with RESOLVERS = 4; RTL before the merge change
+synth-resolvers5-a,resolver_partition,synth,,,,,,2863.4,21527,first synthesis with RESOLVERS = 5; RTL before the merge change
+place-1,resolver_partition,detailed placement,-73.9,-50987.8,11.6,,,2859.7,18063,RTL before the merge change; every failing path ends at a scan enable pin; sign-off view with scan_en low: WNS 0
+synth-resolvers3-b,resolver_partition,synth,,,,,,1876.8,14043,RTL b73307fe
+synth-resolvers4-b,resolver_partition,synth,,,,,,2332.5,17425,RTL b73307fe
+synth-resolvers5-b,resolver_partition,synth,,,,,,2815.4,21340,RTL b73307fe
+place-2,resolver_partition,detailed placement,-44.5,-24877.6,12.0,,,2854.5,18261,RTL b73307fe; pins spread over free M5 tracks; scan_en paths only; sign-off view with scan_en low: WNS 0 (worst 51.0)
+place-2-route-probe,resolver_partition,global route of the placed database,,,,0,,2854.5,18261,no clock tree; 21.8% of routing resources used
+mgt-standin-place,mgt,place,-504.8,-77241,,,,,10018,stand-in partition abstract of 131 x 178 um; scan_en on core_clk timed into link_clk registers; cells from synthesis; mgt_standin.rst
+mgt-standin2-place,mgt,place,-126.2,-6695,-3.9,,,2138.3,23862,stand-in partition abstract of 105.7 x 178.3 um; cells include taps and leave out macros; mgt_standin.rst
+mgt-standin2-cts,mgt,cts,-53.3,-23315,,,,2235.0,24388,flow clock tree and repair with the earlier scan_en bound; mgt_standin.rst
+mgt-standin2-grt,mgt,grt,,,,0,,,,global route alone without timing; bank row at most 46% of free east-west tracks; mgt_standin.rst
+mgt-base-place,mgt,place,-118.9,-6640,-1.2,,,2178.4,24259,partition views from the placed partition; every failure from cfg_out_ready; mgt_global_route.rst
+mgt-base-cts-1,mgt,cts,,,-2021,,,,,stopped in repair: bank clock pins hung on link_clk leaves; mgt_global_route.rst
+mgt-base-cts-2,mgt,cts,-911,,,,,,,stopped in repair: partition view gives its clock pin 788 ps of tree; mgt_global_route.rst
+mgt-base-grt-1,mgt,grt,-134.2,-8118,-2.4,0,,2178.4,24259,ideal clocks and no repair after placement; bank row at most 46% of free east-west tracks; mgt_global_route.rst
+mgt-base-grt-2,mgt,grt,-219.9,-9087,-2.3,0,,2178.4,24259,same script again; live mask net into partition 0 left unbuffered; mgt_global_route.rst
+mgt-base-cts-3,mgt,cts,-30.4,,-549,,,2290.3,24839,partition views after its clock tree; setup after repair and hold before it; macro tree apart from the register tree with 374 ps skew; hold repair stopped at RSZ-0060; mgt_global_route.rst
+place-3,resolver_partition,detailed placement,-44.5,-24877.6,12.0,,,2854.5,18261,repeat of place-2 with the same synthesis; equal to the last digit
+cts-1,resolver_partition,clock tree,-5.2,-5.2,,,,3267.8,22526,RESOLVERS = 4 on place-2; scan_en bound by a flow-only max delay; 3276 hold buffers
+grt-1,resolver_partition,global route,-4.9,-4.9,4.3,0,,3292.0,22849,RESOLVERS = 4; 320 more hold buffers; utilization 48.3%
+synth-5,resolver_partition,synth,,,,,,2958.1,21341,RESOLVERS = 5; RTL d4fe901f; LEF areas
+place-5,resolver_partition,detailed placement,0,0,1.5,,,3410.5,22107,RESOLVERS = 5; fifth SRAM at the north of the channel; utilization 45.8%
