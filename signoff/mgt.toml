@@ -79,3 +79,13 @@ name = ["cfg_*"]
 modes = ["shift"]
 input_ns = [0.0, 0.455]
 output_ns = [0.0, 0.455]
+
+[[coverage.exclude]]
+module = "config_decoder"
+text = ["default: begin"]
+reason = "the state register holds only the seven named states from reset on, so no input reaches the eighth code"
+
+[[coverage.exclude]]
+module = "request_queue"
+text = ["always_ff @(posedge entry_clock)"]
+reason = "the ingress holds a partition's queue to three slots, the specification's queue bound, so no input loads the fourth entry, which only the overflow assertion watches"

@@ -18,6 +18,10 @@ sdc = ["constraints/resolver_partition.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# The top's group table banks, which the top's testbench needs around the partition
+[[macro]]
+name = "fakeram_256x64"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -77,3 +81,8 @@ output_ns = [0.0, 5.53]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+[[coverage.exclude]]
+module = "request_queue"
+text = ["always_ff @(posedge entry_clock)"]
+reason = "the ingress holds a partition's queue to three slots, the specification's queue bound, so no input loads the fourth entry, which only the overflow assertion watches"
