@@ -25,7 +25,7 @@ name = "fakeram_256x128"
 name = "resolver_partition"
 lef = "build/resolver_partition/views/resolver_partition.lef"
 gds = "build/resolver_partition/results/asap7/resolver_partition/base/6_final.gds"
-lib = { slow = "build/resolver_partition/views/resolver_partition_slow.lib", fast = "build/resolver_partition/views/resolver_partition_fast.lib" }
+lib = { slow = "build/resolver_partition/views/resolver_partition_slow.lib", typical = "build/resolver_partition/views/resolver_partition_typ.lib", fast = "build/resolver_partition/views/resolver_partition_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
