@@ -23,3 +23,9 @@ cts-1,resolver_partition,clock tree,-5.2,-5.2,,,,3267.8,22526,RESOLVERS = 4 on p
 grt-1,resolver_partition,global route,-4.9,-4.9,4.3,0,,3292.0,22849,RESOLVERS = 4; 320 more hold buffers; utilization 48.3%
 synth-5,resolver_partition,synth,,,,,,2958.1,21341,RESOLVERS = 5; RTL d4fe901f; LEF areas
 place-5,resolver_partition,detailed placement,0,0,1.5,,,3410.5,22107,RESOLVERS = 5; fifth SRAM at the north of the channel; utilization 45.8%
+cts-5-hung,resolver_partition,clock tree,-97.0,-2336.6,-107.2,,,4059.5,29171,RESOLVERS = 5; SRAM clock pins hung on register branches up to 131 um away; hold repair gave up (RSZ-0064); stopped
+cts-5,resolver_partition,clock tree,-18.0,-18.0,10.0,,,3862.8,26481,RESOLVERS = 5; SRAM clock pins on the tree builder's macro tree; 3100 hold buffers
+grt-5,resolver_partition,global route,-30.0,-56.0,7.9,0,,3876.0,26658,RESOLVERS = 5; four level mirror clock gate enables fail; utilization 47.8%
+ci-flow-5,resolver_partition,global placement,,,,,,,,make ci-flow took 730 s on 8 threads including both modes' flow checks
+ci-flow-5b,resolver_partition,global placement,,,,,,,,make ci-flow with the stage reports skipped took 638 s on 8 threads; global placement 289 s of it
+mgt-r5-place,mgt,detailed placement,-29.2,-35.6,,,,2150.9,22522,five-resolver partition views from place-5; die 567.9 x 255.5 um (2.22:1); worst path cfg_out_ready to the config input ready register; SLVT 8.6% of cells without taps; mgt_five_resolver_placement.rst

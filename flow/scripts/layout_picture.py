@@ -16,7 +16,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.clear_layers()
 
-# Show the outline, each cell by its threshold voltage, the SRAMs and the pins
+# Show the outline, hardened partitions, each cell by its threshold voltage, the SRAMs and the pins
 shown = [
     ("OUTLINE", 0x000000, 1),
     ("M4.OBS", 0x808080, 0),
@@ -24,9 +24,13 @@ shown = [
     ("RVTN.OBS", 0x30a050, 0),
     ("SLVTN.OBS", 0xd04030, 0),
     ("M5.PIN", 0xc08000, 0),
+    ("M6.OBS", 0x9cc3e0, 0),
 ]
 layers = {info.name: info for info in layout.layer_infos()}
 for name, colour, hollow in shown:
+    # Skip a layer that no view of this level draws, such as partition blockages inside the partition
+    if name not in layers:
+        continue
     info = layers[name]
     node = pya.LayerPropertiesNode()
     node.name = name
