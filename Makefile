@@ -44,6 +44,7 @@ help:
 	@echo "                            draw the placed partition into runs/"
 	@echo "make ci                     everything that CI runs"
 	@echo "make ci-flow                the partition through global placement, with the flow checks"
+	@echo "make LEVEL-check-flow       hold a placed level to its constraints, macros and supplies"
 	@echo "make check-floorplan        hold the placed partition to the floorplan and scan targets"
 	@echo "make check-floorplan-case   show that check failing on a bad floorplan"
 	@echo "make early                  signoff's early checks on every level"
@@ -54,7 +55,7 @@ bench:
 	bash tb/run.sh
 
 # Partition views for the top
-# Each corner is written in a session of its own, since with several corners loaded every view gets the slow clock-to-output.
+# Each corner is written by an OpenROAD run of its own, since with several corners loaded every view gets the slow clock-to-output.
 VIEWS := $(BUILD)/resolver_partition/views
 PARTITION_VIEWS := $(VIEWS)/resolver_partition.lef $(foreach corner,slow fast typ,$(VIEWS)/resolver_partition_$(corner).lib)
 mgt_needs := $(PARTITION_VIEWS)
@@ -62,8 +63,14 @@ mgt_needs := $(PARTITION_VIEWS)
 .PHONY: resolver_partition-views
 resolver_partition-views: $(PARTITION_VIEWS)
 
-$(PARTITION_VIEWS) &: $(call results,resolver_partition)/$(VIEW_STAGE).odb $(PROJECT)/flow/scripts/write_views.tcl
+# A stamp names the stage that the views were written from, so that a run from another stage rewrites them.
+.PRECIOUS: $(VIEWS)/stage-%
+$(VIEWS)/stage-%:
 	mkdir -p $(VIEWS)
+	rm -f $(VIEWS)/stage-*
+	touch $@
+
+$(PARTITION_VIEWS) &: $(VIEWS)/stage-$(VIEW_STAGE) $(call results,resolver_partition)/$(VIEW_STAGE).odb $(PROJECT)/flow/scripts/write_views.tcl
 	for corner in slow fast typ; do \
 		$(call flow,resolver_partition) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_views.tcl \
 			RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=$(VIEW_STAGE).odb VIEWS_DIR=$(VIEWS); \
@@ -156,11 +163,12 @@ resolver_partition-picture: $(call results,resolver_partition)/3_place.odb
 		-rd png_file=$(PROJECT)/runs/resolver_partition_placed.png
 
 # Partition flow for CI
+# It skips the flow's stage reports, which change no database and take about 90 s.
 .PHONY: ci-flow
 ci-flow:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory resolver_partition-synth resolver_partition-floorplan resolver_partition-global-place \
-		resolver_partition-check-flow PLACED=3_3_place_gp; \
+		resolver_partition-check-flow PLACED=3_3_place_gp SKIP_REPORT_METRICS=1; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s"
 
 # Early sign-off checks
@@ -176,9 +184,18 @@ early: $(call results,resolver_partition)/$(PLACED).odb $(call results,mgt)/1_2_
 # The top's synthesis reads views of the globally placed partition, which CI builds anyway.
 .PHONY: ci
 ci:
+	$(MAKE) --no-print-directory -j 2 -O ci-function ci-layout
+
+# Function checks of both levels, beside the layout work
+.PHONY: ci-function
+ci-function:
 	for config in signoff/resolver_partition.toml signoff/mgt.toml; do \
-		signoff run $$config --only lock,design,bench; \
+		signoff run $$config --only lock,design,bench,coverage,mutants || exit 1; \
 	done
+
+# Partition placement, its checks, and the early checks of both levels
+.PHONY: ci-layout
+ci-layout:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-case PLACED=3_3_place_gp
 	$(MAKE) --no-print-directory early PLACED=3_3_place_gp VIEW_STAGE=3_3_place_gp

@@ -23,10 +23,6 @@ SRAMs in two columns and 20 rows of the south strip below them:
    Scan: chain 0 on core_clk holds 537 flops
    Pins: 542 on 2028 free M5 tracks of the south edge
 
-The placed partition of the second run is drawn in
-``resolver_partition_placed.png`` (cells by threshold voltage: LVT blue, RVT
-green, SLVT red, SRAMs grey).
-
 Results
 -------
 
@@ -129,11 +125,11 @@ needed for timing at placement.
 Fix
 ---
 
-The scan enable needs a setup budget in the flow's functional constraints
-that follows its use, for example a setup false path from ``scan_en`` that
-only the flow reads, which keeps its hold checks. Until then, repair after the
-clock tree will spend buffers on the scan enable tree. This is open with the
-constraints.
+The scan enable needed a setup bound in the flow's functional constraints
+that follows its use. The constraints now bind ``scan_en`` in the flow alone
+by a ``set_max_delay`` of 10 ns, one shift period, and keep its hold checks.
+The next placement, with five resolvers, met timing in the flow's view as
+well, as the record of the floorplan and placement with five resolvers shows.
 
 Area growth
 -----------

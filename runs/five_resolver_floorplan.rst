@@ -88,9 +88,13 @@ held low as sign-off reads it. The closest are these:
 The worst hold path at the fast corner, with ideal clocks, runs from the row
 staging register into resolver 0's SRAM with 1.5 ps to spare.
 
-The placed partition is drawn in ``resolver_partition_placed.png``. As with
-four resolvers, the logic gathers in the lower 60% of the channel, and only a
-few cells stand near the pins of the north SRAMs.
+The picture shows the placed partition, with cells by threshold voltage (LVT
+blue, RVT green, SLVT red) and the SRAMs in grey. As with four resolvers, the
+logic gathers in the lower 60% of the channel, and only a few cells stand
+near the pins of the north SRAMs.
+
+.. image:: resolver_partition_placed.png
+   :width: 300
 
 The floorplan check passed: layers up to M6, no row or cell within the 2 um
 halo of an SRAM, every pin on the south edge on M5, each SRAM's pins facing

@@ -7,7 +7,7 @@ package mgt_stimulus_pkg;
   localparam int BANKS = 8;
 
   // Traffic shapes
-  typedef enum int {SELECT_ANY, SELECT_OWN, SELECT_SAME_BANK, SELECT_PAIRED_BANK, SELECT_HOT} select_t;
+  typedef enum int {SELECT_ANY, SELECT_OWN, SELECT_SAME_BANK, SELECT_PAIRED_BANK, SELECT_HOT, SELECT_FIXED_BANK} select_t;
   typedef enum int {SIZE_ANY, SIZE_NARROW, SIZE_WIDE, SIZE_MIXED} size_t;
   typedef enum int {FILL_OFF, FILL_STREAM, FILL_SPARSE} fill_mode_t;
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STALLS} ready_mode_t;
@@ -97,7 +97,7 @@ package mgt_stimulus_pkg;
           banks.push_back(2 * pipe);
           banks.push_back(2 * pipe + 1);
         end
-        SELECT_SAME_BANK: banks.push_back(shared_bank);
+        SELECT_SAME_BANK, SELECT_FIXED_BANK: banks.push_back(shared_bank);
         SELECT_PAIRED_BANK: banks.push_back((shared_bank + (pipe / 2) * 4) % BANKS);
         default: for (int b = 0; b < BANKS; b++) banks.push_back(b);
       endcase
@@ -375,6 +375,8 @@ module mgt_tb;
   localparam int LOST_RESULT_EDGES = 1500;
   localparam int LINK_HOLD_CYCLES = 3;
   localparam int PENDING_DEPTH = 256;
+  localparam int SWEEP_DEVICE = 200;
+  localparam int SHARE_WINDOW = 160;
 
   typedef enum int {PHASE_RUN, PHASE_FALLING, PHASE_HELD, PHASE_INIT} reset_phase_t;
 
@@ -500,6 +502,8 @@ module mgt_tb;
   longint same_bank_accepts;
   longint accepts_total;
   longint accepts_by_pipe [PIPES];
+  bit counting_ready;
+  longint ready_low_cycles [PIPES];
   longint results_total;
   longint isolated_results;
 
@@ -512,6 +516,10 @@ module mgt_tb;
   // Fill traffic
   fill_mode_t fill_mode;
   int fill_next_index;
+  bit ready_fill_armed;
+  int ready_fill_index;
+  logic [127:0] ready_fill_levels;
+  int ready_fills_done;
 
   // Configuration traffic
   bit cfg_presenting;
@@ -672,6 +680,16 @@ module mgt_tb;
       fill_valid = 1;
       fill_index = 3'(entry.index);
       fill_level = entry.levels;
+      return;
+    end
+    // Send the armed update at the first edge at which lookup_ready is high after a core reset
+    if (ready_fill_armed && reset_phase == PHASE_INIT && lookup_ready != '0) begin
+      ready_fill_armed = 0;
+      ready_fills_done++;
+      fill_valid = 1;
+      fill_index = 3'(ready_fill_index);
+      fill_level = ready_fill_levels;
+      $display("fill update of slice %0d at the first edge with lookup_ready high, edge %0d", ready_fill_index, edge_count);
       return;
     end
     if (reset_phase != PHASE_RUN) return;
@@ -987,6 +1005,9 @@ module mgt_tb;
       edge_count++;
       model.note_edge_time(edge_count, $realtime + low_ns);
       ready_before = lookup_ready;
+      for (int p = 0; p < PIPES; p++) begin
+        if (counting_ready && !lookup_ready[p]) ready_low_cycles[p]++;
+      end
       plan_lookups();
       plan_fill();
       plan_cfg();
@@ -1264,6 +1285,25 @@ module mgt_tb;
     run_cycles(500);
     drain();
 
+    // The round-robin arbiter serves each waiting pipe in turn, so every pipe gets about a quarter of the
+    // bank. Ask for a sixteenth, to leave room for the skid buffer and the ready rule.
+    $display("phase: all four pipes held on each bank in turn");
+    select_mode = SELECT_FIXED_BANK;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      longint accepts_before [PIPES];
+      shared_bank = bank;
+      offer_all(100);
+      run_cycles(20);
+      foreach (accepts_before[p]) accepts_before[p] = accepts_by_pipe[p];
+      run_cycles(SHARE_WINDOW);
+      for (int p = 0; p < PIPES; p++) begin
+        longint taken = accepts_by_pipe[p] - accepts_before[p];
+        if (taken < SHARE_WINDOW / (4 * PIPES))
+          fail($sformatf("pipe %0d took %0d lookups in %0d cycles of all pipes on bank %0d", p, taken, SHARE_WINDOW, bank));
+      end
+      drain();
+    end
+
     report_coverage();
     require(same_bank_accepts > 200, "lookups of several pipes on one bank at one edge");
     require(model.either_record_seen > 0, "a lookup inside a group write's window");
@@ -1356,6 +1396,38 @@ module mgt_tb;
     wait_cfg_idle();
     drain();
     latency_window = 0;
+
+    // Each row write takes one slot on every pipe and each read-back one on its own pipe; nothing else
+    // lowers lookup_ready for one-pass groups on the pipes' own banks
+    $display("phase: slots taken by row writes and read-backs");
+    select_mode = SELECT_OWN;
+    size_mode = SIZE_NARROW;
+    offer_all(100);
+    run_cycles(30);
+    begin
+      int slots [PIPES] = '{0, 0, 0, 0};
+      foreach (ready_low_cycles[p]) ready_low_cycles[p] = 0;
+      counting_ready = 1;
+      for (int k = 0; k < 16; k++) begin
+        int pipe = (k + k / 4) % PIPES;
+        if (k % 4 == 3) begin
+          stim.send_row_write(hot_devices[k / 4], stim.random_row(k % 6), stim.random_below(3));
+          foreach (slots[p]) slots[p]++;
+        end else begin
+          stim.send_row_read(hot_devices[k / 4], pipe, k % RESOLVERS, stim.random_below(3));
+          slots[pipe]++;
+        end
+      end
+      wait_cfg_idle();
+      run_cycles(20);
+      counting_ready = 0;
+      for (int p = 0; p < PIPES; p++) begin
+        $display("pipe %0d: lookup_ready low for %0d cycles, %0d slots owed", p, ready_low_cycles[p], slots[p]);
+        if (ready_low_cycles[p] != slots[p])
+          fail($sformatf("pipe %0d: lookup_ready low for %0d cycles for %0d row write and read-back slots", p, ready_low_cycles[p], slots[p]));
+      end
+    end
+    drain();
 
     $display("phase: thresholds and group reads");
     stim.send_threshold_write(8'h10, 8'h20, 8'h30);
@@ -1562,6 +1634,11 @@ module mgt_tb;
     run_cycles(2);
     core_reset_assert();
     run_cycles(8);
+    // Raise links 32 to 47 to level 3 at the first edge that takes lookups, and keep the other levels at reset
+    fill_mode = FILL_OFF;
+    ready_fill_armed = 1;
+    ready_fill_index = 2;
+    ready_fill_levels = {16{8'hF0}};
     core_reset_release();
     stim.forget_tables();
     offer_on_every_pipe();
@@ -1573,8 +1650,7 @@ module mgt_tb;
     stim.send_row_read(0, 3, 0);
     wait_cfg_idle();
 
-    $display("phase: levels at reset value, then new tables");
-    fill_mode = FILL_OFF;
+    $display("phase: levels at reset value outside links 32 to 47, then new tables");
     setup_tables(16, 2);
     offer_all(100);
     run_cycles(300);
@@ -1623,6 +1699,7 @@ module mgt_tb;
     require(first_cycle_lookups >= 12, "lookups taken in the first cycle after each core reset");
     require(first_cycle_beats >= 3, "configuration beats taken in the first cycle after each core reset");
     require(model.stray_beats > 0, "the rest of a cut packet dropped");
+    require(ready_fills_done == 1, "a fill update at the first edge that takes lookups after a core reset");
   endtask
 
   // ----------------------------------------------------------------------
@@ -1768,6 +1845,137 @@ module mgt_tb;
     $display("window of %0d cycles from edge %0d: %0d lookups accepted", cycles, measure_start_edge + 1, measured_accepts);
   endtask
 
+  // ----------------------------------------------------------------------
+  // Resolver sweeps
+
+  // Set the fill level of every link, one slice per cycle
+  task automatic fill_all(logic [7:0] value);
+    for (int index = 0; index < 8; index++) stim.script_fill(edge_count + 1 + index, index, {16{value}});
+    wait_fill_script();
+    run_cycles(4);
+  endtask
+
+  // Put the links below a boundary, and link 127, at level 1 and the others at level 0
+  function automatic logic [127:0] boundary_word(int index, int boundary);
+    logic [127:0] levels;
+    for (int j = 0; j < 16; j++) begin
+      int link = 16 * index + j;
+      levels[8*j +: 8] = (link < boundary || link == LINKS - 1) ? 8'h50 : 8'h00;
+    end
+    return levels;
+  endfunction
+
+  // Rows that split the links into one class per resolver, link i in class i % RESOLVERS
+  function automatic logic [127:0] class_row(int class_index);
+    logic [127:0] row;
+    for (int i = 0; i < LINKS; i++) row[i] = (i % RESOLVERS) == class_index;
+    return row;
+  endfunction
+
+  // Offer the starts 0, RESOLVERS, 2 * RESOLVERS and so on with every rotation of the classes, and some empty groups
+  task automatic sweep_starts(int sweep_groups [PIPES][RESOLVERS], int empty_groups [PIPES]);
+    for (int rotation = 0; rotation < RESOLVERS; rotation++) begin
+      for (int start = 0; start < LINKS; start += RESOLVERS) begin
+        for (int p = 0; p < PIPES; p++) begin
+          stim.script_lookup(p, sweep_groups[p][rotation], start + 128 * stim.random_below(32));
+          if (start == 0) stim.script_lookup(p, empty_groups[p], stim.random_below(4096));
+        end
+      end
+    end
+    drain();
+  endtask
+
+  // Drive every resolver to pick each link in turn, through the direct and the wrapped search, at every
+  // level and past links that are down. Member r of rotation v names the device of class (r + v) % RESOLVERS,
+  // so the resolvers of one pass pick distinct links and a pick that goes missing shows in the mask.
+  task automatic sweep_resolvers();
+    int sweep_groups [PIPES][RESOLVERS];
+    int empty_groups [PIPES];
+    logic [7:0] level_fill [4] = '{8'h00, 8'h50, 8'h90, 8'hD0};
+    int wraps_before = model.wrap_seen;
+    int sizes_before = model.size_seen[0];
+    fill_mode = FILL_OFF;
+    flap_percent = 0;
+    link_target = '1;
+
+    $display("phase: resolver sweeps");
+    stim.send_threshold_write(8'h40, 8'h80, 8'hC0);
+    for (int c = 0; c < RESOLVERS; c++) stim.send_row_write(SWEEP_DEVICE + c, class_row(c));
+    for (int p = 0; p < PIPES; p++) begin
+      for (int v = 0; v < RESOLVERS; v++) begin
+        int members [$];
+        for (int r = 0; r < RESOLVERS; r++) members.push_back(SWEEP_DEVICE + (r + v) % RESOLVERS);
+        sweep_groups[p][v] = 8 * (160 + 8 * v + p) + 2 * p;
+        stim.send_group_write(sweep_groups[p][v], stim.record_from(members));
+      end
+      empty_groups[p] = 8 * (160 + p) + 2 * p + 1;
+      stim.send_group_write(empty_groups[p], stim.record_of(0, 1, 2, 3, 4, 5, 6, 7));
+    end
+    wait_cfg_idle();
+    wait_link_cycles(8);
+
+    // Sweep the start with every link at one level
+    for (int level = 0; level < 4; level++) begin
+      $display("sweep: every link at level %0d", level);
+      fill_all(level_fill[level]);
+      sweep_starts(sweep_groups, empty_groups);
+    end
+
+    // Move the boundary up one link per step, and look up every rotation from the top start, which wraps.
+    // A step lasts RESOLVERS cycles, and its lookups are sampled after its update and before the next one.
+    $display("sweep: one level boundary moving up through the links");
+    for (int index = 0; index < 8; index++) stim.script_fill(edge_count + 1 + index, index, boundary_word(index, 0));
+    wait_fill_script();
+    run_cycles(4);
+    for (int boundary = 0; boundary < LINKS; boundary++) begin
+      longint update_edge = edge_count + 3;
+      if (boundary > 0) stim.script_fill(update_edge, (boundary - 1) / 16, boundary_word((boundary - 1) / 16, boundary));
+      for (int v = 0; v < RESOLVERS; v++) begin
+        for (int p = 0; p < PIPES; p++) stim.script_lookup(p, sweep_groups[p][v], LINKS - 1, update_edge - 2);
+      end
+      run_cycles(RESOLVERS);
+    end
+    drain();
+
+    // Sweep again with every other link down
+    fill_all(8'h00);
+    for (int parity = 0; parity < 2; parity++) begin
+      $display("sweep: links of parity %0d down", parity);
+      for (int i = 0; i < LINKS; i++) link_target[i] = (i % 2) != parity;
+      wait_link_cycles(8);
+      sweep_starts(sweep_groups, empty_groups);
+    end
+    link_target = '1;
+    wait_link_cycles(8);
+
+    require(model.wrap_seen - wraps_before >= PIPES * RESOLVERS * (LINKS - RESOLVERS), "wrapped picks of every link on every pipe");
+    require(model.size_seen[0] - sizes_before >= PIPES * RESOLVERS * 6, "empty groups during the sweeps");
+  endtask
+
+  // Check that a core reset clears the rows written before it
+  task automatic check_cleared_rows();
+    int groups [$];
+    $display("phase: core reset, then lookups of every device written before it");
+    core_reset_assert();
+    run_cycles(5);
+    core_reset_release();
+    stim.forget_tables();
+    wait_ready_after_reset();
+    for (int g = 0; g < 8; g++) begin
+      int members [$];
+      for (int i = 0; i < MEMBERS; i++) members.push_back((g < 7) ? 7 * g + i : SWEEP_DEVICE + i % RESOLVERS);
+      groups.push_back(8 * stim.random_below(256) + g);
+      stim.send_group_write(groups[g], stim.record_from(members));
+    end
+    stim.send_row_read(1, 0, 0);
+    stim.send_row_read(SWEEP_DEVICE, 3, RESOLVERS - 1);
+    wait_cfg_idle();
+    foreach (groups[g]) begin
+      for (int p = 0; p < PIPES; p++) stim.script_lookup(p, groups[g], stim.random_below(4096));
+    end
+    drain();
+  endtask
+
   task automatic test_workload();
     int narrow_rate;
     int wide_rate;
@@ -1817,6 +2025,9 @@ module mgt_tb;
     drain();
     latency_window = 0;
     flap_percent = 0;
+
+    sweep_resolvers();
+    check_cleared_rows();
 
     report_coverage();
     $display("FIGURE lookups_per_kcycle %0d", narrow_rate);
@@ -1954,6 +2165,7 @@ module mgt_tb;
       last_no_route[p] = 0;
       lookup_ready_risen[p] = 0;
       accepts_by_pipe[p] = 0;
+      ready_low_cycles[p] = 0;
       pending_head[p] = 0;
       pending_size[p] = 0;
     end
@@ -1971,11 +2183,16 @@ module mgt_tb;
     checked_results[0] = 0;
     checked_results[1] = 0;
     same_bank_accepts = 0;
+    counting_ready = 0;
     accepts_total = 0;
     results_total = 0;
     isolated_results = 0;
     fill_mode = FILL_OFF;
     fill_next_index = 0;
+    ready_fill_armed = 0;
+    ready_fill_index = 0;
+    ready_fill_levels = '0;
+    ready_fills_done = 0;
     cfg_presenting = 0;
     cfg_gap_left = -1;
     ready_mode = READY_ALWAYS;

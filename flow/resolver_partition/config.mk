@@ -39,7 +39,6 @@ export SRAM_GAP_ROWS = 10
 export PRE_FLOORPLAN_TCL = $(PARTITION_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PARTITION_FLOW)/macros.tcl
-export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PARTITION_FLOW)/pdn.tcl
@@ -55,7 +54,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(PARTITION_FLOW)/pins.tcl
 export IO_PLACER_V = M5
-export IO_PLACER_H = M4
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl

@@ -6,6 +6,7 @@ set_wire_rc -clock -layer M5
 # Detach the clock pins named by SRAM_CLOCK_PIN
 # The tree builder gives SRAMs a macro tree of their own that can arrive far from the registers'
 # tree, so each such pin is hung on the branch of an ungated leaf once the tree is built.
+source [file join [file dirname [info script]] clock_root.tcl]
 set ::detached_clock_pins {}
 set pin_name [env_var_or_empty SRAM_CLOCK_PIN]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -16,7 +17,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     continue
   }
-  lappend ::detached_clock_pins $iterm
+  lappend ::detached_clock_pins [list $iterm [clock_root [$iterm getNet]]]
   $iterm disconnect
 }
 puts "Clock tree: [llength $::detached_clock_pins] SRAM clock pins detached"

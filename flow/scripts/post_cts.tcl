@@ -1,6 +1,7 @@
 # Clock tree completion
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_root.tcl]
 
 # Tell whether a clock net lies behind a clock gate
 proc gated {net} {
@@ -45,7 +46,7 @@ proc branch_of {net} {
   return $net
 }
 
-# Collect the tree's ungated leaves, at registers and clock gates, with their drivers' places
+# Collect the tree's ungated leaves, at registers and clock gates, with their drivers' places and clocks
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
@@ -57,22 +58,26 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && ![gated $net]} {
-      dict set leaves $net [[$iterm getInst] getLocation]
+      dict set leaves $net [list {*}[[$iterm getInst] getLocation] [clock_root $net]]
     }
   }
 }
 
-# Hang each SRAM clock pin on the branch that feeds the nearest ungated leaf
+# Hang each SRAM clock pin on the branch that feeds the nearest ungated leaf of its clock
 # A branch arrives one buffer ahead of the leaves, which takes hold time off the
 # paths into the SRAM, where its 50 ps of hold needs buffers, and gives it to its read paths.
-foreach iterm $::detached_clock_pins {
+foreach detached $::detached_clock_pins {
+  lassign $detached iterm clock
   set pin [$iterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set nearest ""
   set distance 0
-  dict for {net location} $leaves {
-    lassign $location leaf_x leaf_y
+  dict for {net leaf} $leaves {
+    lassign $leaf leaf_x leaf_y leaf_clock
+    if {$leaf_clock ne $clock} {
+      continue
+    }
     set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$nearest eq "" || $d < $distance} {
       set nearest $net
@@ -80,7 +85,7 @@ foreach iterm $::detached_clock_pins {
     }
   }
   if {$nearest eq ""} {
-    error "no ungated leaf for [[$iterm getInst] getName]"
+    error "no ungated leaf of $clock for [[$iterm getInst] getName]"
   }
   set branch [branch_of $nearest]
   $iterm connect $branch

@@ -3,7 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 if {[llength $::env(CORNERS)] != 1} {
-  error "write one corner a session, not $::env(CORNERS)"
+  error "write one corner a run, not $::env(CORNERS)"
 }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE)
