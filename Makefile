@@ -23,7 +23,7 @@ VIEW_STAGE ?= 3_place
 # DFFHQx4 has no scan twin, and no scan flop has an asynchronous reset.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7* DFFASRHQNx1_ASAP7*
 
-flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/$(1) \
 	FLOW_VARIANT=$(VARIANT) \
@@ -48,6 +48,8 @@ help:
 	@echo "make check-floorplan        hold the placed partition to the floorplan and scan targets"
 	@echo "make check-floorplan-case   show that check failing on a bad floorplan"
 	@echo "make early                  signoff's early checks on every level"
+	@echo "make xcheck                 four-state simulation: no control output unknown after reset"
+	@echo "make xcheck-case            show that check failing on a design with an unreset output"
 
 # Testbench
 .PHONY: bench
@@ -167,7 +169,7 @@ resolver_partition-picture: $(call results,resolver_partition)/3_place.odb
 .PHONY: ci-flow
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory resolver_partition-synth resolver_partition-floorplan resolver_partition-global-place \
+	$(MAKE) -j1 --no-print-directory resolver_partition-synth resolver_partition-floorplan resolver_partition-global-place \
 		resolver_partition-check-flow PLACED=3_3_place_gp SKIP_REPORT_METRICS=1; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s"
 
@@ -183,6 +185,8 @@ early: $(call results,resolver_partition)/$(PLACED).odb $(call results,mgt)/1_2_
 # Everything that CI runs
 # The top's synthesis reads views of the globally placed partition, which CI builds anyway.
 .PHONY: ci
+# The two halves run side by side, and every make below them runs one job at a time,
+# because flow stages of one level share a build folder.
 ci:
 	$(MAKE) --no-print-directory -j 2 -O ci-function ci-layout
 
@@ -192,10 +196,22 @@ ci-function:
 	for config in signoff/resolver_partition.toml signoff/mgt.toml; do \
 		signoff run $$config --only lock,design,bench,coverage,mutants || exit 1; \
 	done
+	$(MAKE) -j1 --no-print-directory xcheck xcheck-case
+
+# Four-state reset check, and the same check failing on a design with an unreset output
+.PHONY: xcheck xcheck-case
+xcheck:
+	bash scripts/xcheck.sh
+
+xcheck-case:
+	if bash scripts/xcheck.sh --patch tests/cases/xcheck_cfg_out_valid_no_reset.patch --out build/xcheck_case; then \
+		echo "xcheck-case: the check passed a design with an unreset output"; exit 1; \
+	fi
+	@echo "xcheck-case: the check failed on the bad design, as it must"
 
 # Partition placement, its checks, and the early checks of both levels
 .PHONY: ci-layout
 ci-layout:
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-case PLACED=3_3_place_gp
-	$(MAKE) --no-print-directory early PLACED=3_3_place_gp VIEW_STAGE=3_3_place_gp
+	$(MAKE) -j1 --no-print-directory ci-flow
+	$(MAKE) -j1 --no-print-directory check-floorplan check-floorplan-case PLACED=3_3_place_gp
+	$(MAKE) -j1 --no-print-directory early PLACED=3_3_place_gp VIEW_STAGE=3_3_place_gp

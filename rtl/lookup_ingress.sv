@@ -117,7 +117,7 @@ module lookup_ingress
                 + {1'b0, !(issued || token_issue_now)}
                 + {1'b0, !ready_now && empty_after && !start};
 
-    ready = (backlog_after <= BACKLOG_BITS'(empty_count)) && space_ok && !token_pending_now && init_done_now;
+    ready = (backlog_after <= BACKLOG_BITS'(empty_count)) && space_ok && (!token_pending_now || start) && init_done_now;
     return {ready, start};
   endfunction
 

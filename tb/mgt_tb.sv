@@ -376,6 +376,8 @@ module mgt_tb;
   localparam int LINK_HOLD_CYCLES = 3;
   localparam int PENDING_DEPTH = 256;
   localparam int SWEEP_DEVICE = 200;
+  localparam int LEVEL_DEVICE = 210;
+  localparam int HOLE_DEVICE = 255;
   localparam int SHARE_WINDOW = 160;
 
   typedef enum int {PHASE_RUN, PHASE_FALLING, PHASE_HELD, PHASE_INIT} reset_phase_t;
@@ -504,6 +506,7 @@ module mgt_tb;
   longint accepts_by_pipe [PIPES];
   bit counting_ready;
   longint ready_low_cycles [PIPES];
+  longint ready_low_edges [PIPES][64];
   longint results_total;
   longint isolated_results;
 
@@ -1006,7 +1009,10 @@ module mgt_tb;
       model.note_edge_time(edge_count, $realtime + low_ns);
       ready_before = lookup_ready;
       for (int p = 0; p < PIPES; p++) begin
-        if (counting_ready && !lookup_ready[p]) ready_low_cycles[p]++;
+        if (counting_ready && !lookup_ready[p]) begin
+          if (ready_low_cycles[p] < 64) ready_low_edges[p][ready_low_cycles[p]] = edge_count;
+          ready_low_cycles[p]++;
+        end
       end
       plan_lookups();
       plan_fill();
@@ -1422,9 +1428,12 @@ module mgt_tb;
       run_cycles(20);
       counting_ready = 0;
       for (int p = 0; p < PIPES; p++) begin
-        $display("pipe %0d: lookup_ready low for %0d cycles, %0d slots owed", p, ready_low_cycles[p], slots[p]);
+        string edges = "";
+        for (int i = 0; i < ready_low_cycles[p] && i < 64; i++) edges = {edges, $sformatf(" %0d", ready_low_edges[p][i])};
+        $display("pipe %0d: lookup_ready low for %0d cycles, %0d slots owed, at edges%s", p, ready_low_cycles[p], slots[p], edges);
         if (ready_low_cycles[p] != slots[p])
-          fail($sformatf("pipe %0d: lookup_ready low for %0d cycles for %0d row write and read-back slots", p, ready_low_cycles[p], slots[p]));
+          fail($sformatf("pipe %0d: lookup_ready low for %0d cycles, expected %0d, one for each row write and each read-back of the pipe",
+                         p, ready_low_cycles[p], slots[p]));
       end
     end
     drain();
@@ -1872,15 +1881,17 @@ module mgt_tb;
     return row;
   endfunction
 
-  // Offer the starts 0, RESOLVERS, 2 * RESOLVERS and so on with every rotation of the classes, and some empty groups
-  task automatic sweep_starts(int sweep_groups [PIPES][RESOLVERS], int empty_groups [PIPES]);
+  // Offer the starts 0, RESOLVERS, 2 * RESOLVERS and so on with every rotation of the classes, then the empty
+  // groups and the groups with one member that has no route
+  task automatic sweep_starts(int sweep_groups [PIPES][RESOLVERS], int empty_groups [PIPES], int hole_groups [MEMBERS]);
     for (int rotation = 0; rotation < RESOLVERS; rotation++) begin
       for (int start = 0; start < LINKS; start += RESOLVERS) begin
-        for (int p = 0; p < PIPES; p++) begin
-          stim.script_lookup(p, sweep_groups[p][rotation], start + 128 * stim.random_below(32));
-          if (start == 0) stim.script_lookup(p, empty_groups[p], stim.random_below(4096));
-        end
+        for (int p = 0; p < PIPES; p++) stim.script_lookup(p, sweep_groups[p][rotation], start + 128 * stim.random_below(32));
       end
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      stim.script_lookup(p, empty_groups[p], stim.random_below(4096));
+      foreach (hole_groups[h]) stim.script_lookup(p, hole_groups[h], stim.random_below(4096));
     end
     drain();
   endtask
@@ -1891,6 +1902,7 @@ module mgt_tb;
   task automatic sweep_resolvers();
     int sweep_groups [PIPES][RESOLVERS];
     int empty_groups [PIPES];
+    int hole_groups [MEMBERS];
     logic [7:0] level_fill [4] = '{8'h00, 8'h50, 8'h90, 8'hD0};
     int wraps_before = model.wrap_seen;
     int sizes_before = model.size_seen[0];
@@ -1911,6 +1923,13 @@ module mgt_tb;
       empty_groups[p] = 8 * (160 + p) + 2 * p + 1;
       stim.send_group_write(empty_groups[p], stim.record_of(0, 1, 2, 3, 4, 5, 6, 7));
     end
+    // Give each member position in turn a device whose row is still clear
+    for (int h = 0; h < MEMBERS; h++) begin
+      int members [$];
+      for (int i = 0; i < MEMBERS; i++) members.push_back((i == h) ? HOLE_DEVICE : SWEEP_DEVICE + i % RESOLVERS);
+      hole_groups[h] = 8 * (200 + h) + h;
+      stim.send_group_write(hole_groups[h], stim.record_from(members));
+    end
     wait_cfg_idle();
     wait_link_cycles(8);
 
@@ -1918,7 +1937,7 @@ module mgt_tb;
     for (int level = 0; level < 4; level++) begin
       $display("sweep: every link at level %0d", level);
       fill_all(level_fill[level]);
-      sweep_starts(sweep_groups, empty_groups);
+      sweep_starts(sweep_groups, empty_groups, hole_groups);
     end
 
     // Move the boundary up one link per step, and look up every rotation from the top start, which wraps.
@@ -1943,18 +1962,20 @@ module mgt_tb;
       $display("sweep: links of parity %0d down", parity);
       for (int i = 0; i < LINKS; i++) link_target[i] = (i % 2) != parity;
       wait_link_cycles(8);
-      sweep_starts(sweep_groups, empty_groups);
+      sweep_starts(sweep_groups, empty_groups, hole_groups);
     end
     link_target = '1;
     wait_link_cycles(8);
 
     require(model.wrap_seen - wraps_before >= PIPES * RESOLVERS * (LINKS - RESOLVERS), "wrapped picks of every link on every pipe");
-    require(model.size_seen[0] - sizes_before >= PIPES * RESOLVERS * 6, "empty groups during the sweeps");
+    require(model.size_seen[0] - sizes_before >= PIPES * 6, "empty groups during the sweeps");
   endtask
 
-  // Check that a core reset clears the rows written before it
+  // Check that a core reset clears the rows written before it and returns every level to 0
   task automatic check_cleared_rows();
     int groups [$];
+    int level_groups [PIPES];
+    fill_all(8'hD0);
     $display("phase: core reset, then lookups of every device written before it");
     core_reset_assert();
     run_cycles(5);
@@ -1972,6 +1993,21 @@ module mgt_tb;
     wait_cfg_idle();
     foreach (groups[g]) begin
       for (int p = 0; p < PIPES; p++) stim.script_lookup(p, groups[g], stim.random_below(4096));
+    end
+    drain();
+
+    // Sweep the start over a device that reaches every link; a level left over from before the reset moves the pick
+    $display("phase: levels after the core reset");
+    stim.send_row_write(LEVEL_DEVICE, '1);
+    for (int p = 0; p < PIPES; p++) begin
+      int members [$];
+      for (int i = 0; i < RESOLVERS; i++) members.push_back(LEVEL_DEVICE);
+      level_groups[p] = 8 * stim.random_below(256) + 2 * p;
+      stim.send_group_write(level_groups[p], stim.record_from(members));
+    end
+    wait_cfg_idle();
+    for (int start = 0; start < LINKS; start += 4) begin
+      for (int p = 0; p < PIPES; p++) stim.script_lookup(p, level_groups[p], start + 2 * p);
     end
     drain();
   endtask
