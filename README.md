@@ -22,8 +22,8 @@ resolvers, and the top is placed around it within 30 ps of the period. The
 top was globally routed only with an earlier, four-resolver partition.
 Clock trees, detailed routing, GDS and the whole sign-off run are open, and so
 is the ECO. The figures below come from the runs named in each row, recorded in `runs/`,
-made on the RTL of commit `dcf221d`; the bench figures come from commit
-`c18313c`.
+made on the RTL of commit `dcf221d`; the bench, coverage and mutant figures
+come from commit `eeee981`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ made on the RTL of commit `dcf221d`; the bench figures come from commit
 | latency, one pass | at most 13 cycles | 13 | bench `+test=workload` |
 | latency, two passes | at most 14 cycles | 14 | bench `+test=workload` |
 | RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels (after the listed exclusions) | `signoff --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | top 100% and 90%, partition 100% and 100% | `signoff --only mutants` |
+| mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 18 of 20, partition 30 of 30 and 20 of 20 | `signoff --only mutants` |
 | partition cells at first synthesis | 24,000 (estimate) | 21,341 | `synth-5` |
 | top cells of its own at synthesis | 13,000 (estimate) | 9,994 | `mgt-r5-place` |
 | partition utilization | 46% | 45.8% at detailed placement (routed: not yet run) | `place-5` |
@@ -65,7 +65,9 @@ partition through global placement with the flow's own checks (unconstrained
 endpoints, unmatched constraints, illegal macros, unconnected supplies),
 holds the placed partition to the floorplan and scan targets, shows that
 check failing on a bad floorplan, and runs `signoff run --early` on the
-placed partition and the synthesized top.
+placed partition and the synthesized top. It also runs the four-state reset
+check (`make xcheck`) and shows it failing on a design with an unreset output.
+On this machine the whole run took 16.5 minutes.
 
 Other targets:
 
