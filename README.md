@@ -47,6 +47,23 @@ come from commit `eeee981`.
 | static IR drop | 0.5% partition, 2.5% top | not yet run | |
 | DRC and LVS | clean | not yet run | |
 
+## Open items
+
+- The clock trees, detailed routing, GDS and the sign-off run of both levels,
+  and the ECO, have not been made. The top's clock tree needs its own plan:
+  earlier attempts put the partitions and banks on a macro tree 374 ps apart
+  from the register tree (run `mgt-base-cts-3`).
+- The partition's global route misses by 30 ps at the level mirror's clock
+  gates and reaches 47.8% utilization against 46% (`signoff/pending`).
+- The worst top path at placement runs from `cfg_out_ready` to the config
+  decoder's input ready register (-29 ps).
+- Two control mutants of the bank arbiter survive. They change only the
+  priority after a cycle with no request, and the interface leaves the
+  service order free, so no result shows them.
+- The partition queue's fourth entry is never loaded under the ingress rule
+  (a k-induction proof and a coverage exclusion say so). It stays because the
+  specification sets the depth at D + 1 with an overflow assertion.
+
 ## Building and testing
 
 The project needs these tools, all installed on the build machine:
