@@ -60,8 +60,9 @@ come from commit `eeee981`.
 - Two control mutants of the bank arbiter survive. They change only the
   priority after a cycle with no request, and the interface leaves the
   service order free, so no result shows them.
-- The partition queue's fourth entry is never loaded under the ingress rule
-  (a k-induction proof and a coverage exclusion say so). It stays because the
+- The partition queue's fourth entry is never loaded under the ingress rule.
+  A k-induction proof of the ingress with an abstract queue showed this, but
+  its harness is not kept in the repository; a coverage exclusion records it. It stays because the
   specification sets the depth at D + 1 with an overflow assertion.
 
 ## Building and testing
