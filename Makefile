@@ -215,3 +215,6 @@ ci-layout:
 	$(MAKE) -j1 --no-print-directory ci-flow
 	$(MAKE) -j1 --no-print-directory check-floorplan check-floorplan-case PLACED=3_3_place_gp
 	$(MAKE) -j1 --no-print-directory early PLACED=3_3_place_gp VIEW_STAGE=3_3_place_gp
+
+# Top-level targets
+include $(PROJECT)/flow/mgt/targets.mk

@@ -60,3 +60,30 @@ their abstracts.
 
 Not run here: the clock tree, global route and any hold analysis of this
 placement.
+
+Global route
+------------
+
+The placed top was then routed globally in a session of its own, by
+``flow/mgt/route_placed.tcl`` (the flow's ``run`` target with that script),
+with ideal clocks and no repair after placement:
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   Total          7242958       1136525           15.69%             0 /  0 /  0
+   Bank row: cut at x = 302.1 um through g_bank\[4\].u_bank.u_ram: M2 618/772, M4 503/709, M6 582/1152, all 1703/2633 (65%)
+   Bank row: at most 65% of the free east-west tracks used
+   worst slack max -47.13
+   tns max -645.92
+
+The route ended without overflow after ten extra iterations. The busiest cut
+through the bank row now uses 65% of the free east-west tracks, against 46%
+with the narrower four-resolver partitions, because the wider die moves the
+bank row east of the centre of the strip's traffic and more nets cross bank 4.
+The strip height of 76 um still leaves a third of the tracks free there. The
+slack estimated from the routes is 18 ps worse than at placement, with no
+repair run after placement. ``mgt_congestion.png`` shows the strip's
+east-west congestion, hottest in the band just below the banks.
+
+Not run: the clock tree, repair after global route, and detailed routing.

@@ -29,3 +29,4 @@ grt-5,resolver_partition,global route,-30.0,-56.0,7.9,0,,3876.0,26658,RESOLVERS 
 ci-flow-5,resolver_partition,global placement,,,,,,,,make ci-flow took 730 s on 8 threads including both modes' flow checks
 ci-flow-5b,resolver_partition,global placement,,,,,,,,make ci-flow with the stage reports skipped took 638 s on 8 threads; global placement 289 s of it
 mgt-r5-place,mgt,detailed placement,-29.2,-35.6,,,,2150.9,22522,five-resolver partition views from place-5; die 567.9 x 255.5 um (2.22:1); worst path cfg_out_ready to the config input ready register; SLVT 8.6% of cells without taps; mgt_five_resolver_placement.rst
+mgt-r5-grt,mgt,global route,-47.1,-645.9,,0,,2150.9,22522,global route of mgt-r5-place with ideal clocks and no repair; bank row at most 65% of free east-west tracks (cut through bank 4); flow/mgt/route_placed.tcl; mgt_five_resolver_placement.rst

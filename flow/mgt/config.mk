@@ -81,6 +81,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/congestion.tcl
+export CONGESTION_TCL = $(TOP_FLOW)/congestion.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
