@@ -18,9 +18,8 @@ SRAMs in grey, cells coloured by threshold voltage).
 
 The design is **not signed off**. The RTL, the testbench and both levels'
 constraints are complete at full size. The partition is placed at 909 ps with five
-resolvers, and the top is placed around it within 30 ps of the period. The
-top was globally routed only with an earlier, four-resolver partition.
-Clock trees, detailed routing, GDS and the whole sign-off run are open, and so
+resolvers, and the top is placed around it within 30 ps of the period and
+routed globally without overflow. Clock trees, detailed routing, GDS and the whole sign-off run are open, and so
 is the ECO. The figures below come from the runs named in each row, recorded in `runs/`,
 made on the RTL of commit `dcf221d`; the bench, coverage and mutant figures
 come from commit `eeee981`.
@@ -40,7 +39,7 @@ come from commit `eeee981`.
 | top cells of its own at synthesis | 13,000 (estimate) | 9,994 | `mgt-r5-place` |
 | partition utilization | 46% | 45.8% at detailed placement (routed: not yet run) | `place-5` |
 | top outline and channels | about 2.2:1, channels at most 12 um | 567.9 x 255.5 um (2.22:1), 12 um channels | `mgt-r5-place` |
-| bank row routing | no overflow | 0 overflow, 46% of free tracks at the busiest cut | `mgt-base-grt-1` |
+| bank row routing | no overflow | 0 overflow, 65% of free east-west tracks at the busiest cut (WNS -47.1 ps estimated, no repair after placement) | `mgt-r5-grt` |
 | SLVT share | at most 35% of cells | 18% at synthesis | `synth-resolvers5-b` |
 | port budgets (lookups, masks, fill, config) | 45%, 45%, 40%, 50% | in the SDC; judged only after routing (not yet run) | |
 | ECO budgets (masks, fill) | 55%, 50% | not started | |
