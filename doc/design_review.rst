@@ -226,9 +226,10 @@ the reply timing, so the changed plan was reviewed again in the same way.
        2 and 3 and the top's chains, about 48 nets, which takes the count
        above the 1,246 usable tracks.
      - moderate
-     - No change. The top's global route crossed the bank row at 46% of the
-       free east-west tracks at most, without overflow.
-     - Run ``mgt-base-grt-1``; repeated with five-resolver partitions.
+     - No change. The top's global route crossed the bank row at 65% of the
+       free east-west tracks at most, without overflow, with five-resolver
+       partitions (46% with the earlier four-resolver ones).
+     - Runs ``mgt-r5-grt`` and ``mgt-base-grt-1``.
    * - 22
      - Scan flops, taps, the clock tree and hold repair grow the cells past
        the 1.2 factor, so a core sized from synthesis is above 46% at
