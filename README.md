@@ -84,7 +84,7 @@ holds the placed partition to the floorplan and scan targets, shows that
 check failing on a bad floorplan, and runs `signoff run --early` on the
 placed partition and the synthesized top. It also runs the four-state reset
 check (`make xcheck`) and shows it failing on a design with an unreset output.
-On this machine the whole run took 16.5 minutes.
+On this machine the whole run took 16 to 19 minutes.
 
 Other targets:
 
