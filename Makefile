@@ -37,7 +37,7 @@ logs = $(BUILD)/$(1)/logs/asap7/$(1)/$(VARIANT)
 help:
 	@echo "make bench                  run the testbench"
 	@echo "make LEVEL-STAGE            run one stage of a level, LEVEL is one of $(LEVELS)"
-	@echo "                            and STAGE one of synth, floorplan, global-place, place, cts, grt"
+	@echo "                            and STAGE one of synth, floorplan, global-place, place, cts, grt, route, finish"
 	@echo "make resolver_partition-views"
 	@echo "                            write the partition's LEF and slow, fast and typical Liberty for the top"
 	@echo "make resolver_partition-picture"
@@ -86,7 +86,7 @@ RTL := $(wildcard $(PROJECT)/rtl/*.sv)
 missing = $(if $(wildcard $(1)),,$(1))
 
 define level_stages
-.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts $(1)-grt
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-finish
 
 $(1)-synth: $($(1)_needs)
 	$(call flow,$(1)) clean_synth
@@ -121,6 +121,23 @@ $(call results,$(1))/4_cts.odb: $(call missing,$(call results,$(1))/3_place.odb)
 
 $(1)-grt: $(call results,$(1))/4_cts.odb
 	$(call flow,$(1)) do-grt
+
+$(call results,$(1))/5_1_grt.odb: $(call missing,$(call results,$(1))/4_cts.odb)
+	$(call flow,$(1)) do-grt
+
+$(1)-route: $(call results,$(1))/5_1_grt.odb
+	$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(call results,$(1))/5_route.odb: $(call missing,$(call results,$(1))/5_1_grt.odb)
+	$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(1)-finish: $(call results,$(1))/5_route.odb
+	$(call flow,$(1)) do-finish
+	$(call flow,$(1)) do-gds
+
+$(call results,$(1))/6_final.odb $(call results,$(1))/6_final.gds &: $(call missing,$(call results,$(1))/5_route.odb)
+	$(call flow,$(1)) do-finish
+	$(call flow,$(1)) do-gds
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 

@@ -4,7 +4,6 @@ module level_mirror
 (
   input  logic                             clock,
   input  logic                             reset,
-  input  logic                             scan_en,
 
   input  logic                             update_valid,
   input  logic [FILL_INDEX_BITS-1:0]       update_index,
@@ -21,19 +20,18 @@ module level_mirror
   // Load zeros on reset
   assign slice_data = update_levels & {SLICE_BITS{!reset}};
 
+  // Hold each slice with a load enable
+  // The slices take no clock gate: a gate sits near the root of the tree, and its enable,
+  // decoded from the level_ ports, then misses setup at the gate.
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    logic                  slice_clock;
+    logic                  slice_load;
     logic [SLICE_BITS-1:0] slice_levels;
 
-    clock_gate u_slice_gate (
-      .clock(clock),
-      .enable(reset || (update_valid && update_index == FILL_INDEX_BITS'(s))),
-      .scan_enable(scan_en),
-      .gated_clock(slice_clock)
-    );
+    assign slice_load = reset || (update_valid && update_index == FILL_INDEX_BITS'(s));
 
-    always_ff @(posedge slice_clock)
-      slice_levels <= slice_data;
+    always_ff @(posedge clock)
+      if (slice_load)
+        slice_levels <= slice_data;
 
     assign levels[SLICE_BITS*s +: SLICE_BITS] = slice_levels;
   end

@@ -180,7 +180,6 @@ module resolver_partition
   level_mirror u_levels (
     .clock(core_clk),
     .reset(reset),
-    .scan_en(scan_en),
     .update_valid(level_valid),
     .update_index(level_index),
     .update_levels(level_values),

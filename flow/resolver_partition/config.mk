@@ -31,8 +31,10 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
 # Floorplan
+# Scan, the clock tree and hold repair grew the synthesized cell area by a factor of 1.31 up to
+# global routing, so the outline allows 1.4 for the repair that routing adds.
 export OUTLINE_UTILIZATION = 0.46
-export OUTLINE_GROWTH = 1.2
+export OUTLINE_GROWTH = 1.4
 export CORE_MARGIN = 1
 export SOUTH_STRIP_ROWS = 20
 export SRAM_GAP_ROWS = 10

@@ -98,6 +98,11 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Free the delay cells for hold repair
+# The platform bars every xp cell, the delay cells among them. With plain buffers alone, the
+# SRAM inputs' 50 ps of hold took about five buffers a pin.
+unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement

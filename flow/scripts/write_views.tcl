@@ -19,7 +19,17 @@ read_sdc $::env(FLOW_SDC)
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# Take the routed database's extracted parasitics, and estimate them before routing
+set spef $::env(RESULTS_DIR)/[file rootname $::env(VIEW_SOURCE)].spef
+if {[string index $::env(VIEW_SOURCE) 0] >= 6} {
+  if {![file exists $spef]} {
+    error "no parasitics for $::env(VIEW_SOURCE): $spef is missing"
+  }
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the corner's timing model and the abstract
 set name $::env(DESIGN_NAME)
