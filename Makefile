@@ -16,7 +16,7 @@ RESOLVERS ?=
 VARIANT ?= $(if $(RESOLVERS),resolvers$(RESOLVERS),base)
 NUM_CORES ?= 8
 PLACED ?= 3_3_place_gp
-VIEW_STAGE ?= 3_place
+VIEW_STAGE ?= 6_final
 
 # Cells that no level uses
 # The platform assigns DONT_USE_CELLS in its own configuration, so the list goes on the command line.
@@ -232,6 +232,28 @@ ci-layout:
 	$(MAKE) -j1 --no-print-directory ci-flow
 	$(MAKE) -j1 --no-print-directory check-floorplan check-floorplan-case PLACED=3_3_place_gp
 	$(MAKE) -j1 --no-print-directory early PLACED=3_3_place_gp VIEW_STAGE=3_3_place_gp
+
+# Whole sign-off
+# It builds each level from its sources to GDS, runs signoff on it and then the project's own
+# checks. Every step runs even where an earlier one fails, so that one run shows every miss.
+# It takes hours, so CI leaves it out.
+SIGNOFF_STEPS := signoff-resolver_partition signoff-mgt scan-shift xcheck flat-timing check-targets
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+signoff:
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: $$step"; \
+		$(MAKE) -j1 --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-resolver_partition: $(call results,resolver_partition)/6_final.gds
+	signoff run signoff/resolver_partition.toml
+
+signoff-mgt: $(call results,mgt)/6_final.gds
+	signoff run signoff/mgt.toml
 
 # Top-level targets
 include $(PROJECT)/flow/mgt/targets.mk

@@ -478,45 +478,48 @@ Floorplan
 Die and partitions
 ~~~~~~~~~~~~~~~~~~
 
-The die is a rectangle of about 562 x 256 um (estimate), 2.2:1, whose long
-south edge abuts the cell-switch core. The four partitions stand side by side
-along the north, 12 um apart, with partition ``p`` as near the mask pins of
-pipe ``p`` as the pin order allows. The south strip below them holds all of
-the top's logic and the group table banks.
+The die is a rectangle of 580.3 x 263.0 um, 2.21:1, whose long south edge
+abuts the cell-switch core. The four partitions stand side by side along the
+north, 12 um apart, with partition ``p`` as near the mask pins of pipe ``p`` as
+the pin order allows. The south strip below them holds all of the top's logic
+and the group table banks.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - size (estimate)
+     - size
      - derivation
    * - partition core
-     - about 22,700 um2 (129 x 176 um)
-     - (1.2 x synthesized cell area + SRAM area) / 0.46, with 2,863 um2 of
-       cells at first synthesis and five SRAMs of 1,404.5 um2. The height is
-       set by the SRAM columns (see `Partition floorplan`_).
+     - 24,538 um2 (133.5 x 183.9 um)
+     - (1.4 x synthesized cell area + SRAM area) / 0.46, with 3,046 um2 of
+       cells from the synthesis of the routed partition and five SRAMs of
+       1,404.5 um2. The height is set by the SRAM columns and the south strip
+       (see `Partition floorplan`_).
    * - partition
-     - 131 x 178 um
+     - 135.5 x 185.9 um
      - core plus 1 um on each side
    * - south strip
      - full width, 76 um tall
      - track count at the bank row, see `Strip height`_
    * - die width
-     - 562 um
-     - 4 x 131 um + 3 x 12 um channels + 1 um at each side
+     - 580.3 um
+     - 4 x 135.5 um + 3 x 12 um channels + 1.15 um at each side
    * - die height
-     - 256 um
-     - 178 um + 76 um + 1 um at each side
+     - 263.0 um
+     - 185.9 um + 76 um + 1.15 um at the north edge
 
-The factor 1.2 allows for scan, the clock tree and repair growing the
-synthesized area. The utilization of 46% counts cells with taps, excluding
-fill and decap, plus SRAMs, over the core, and it is judged at the routed
-database. The outline is fixed at RTL freeze from the measured areas.
+The factor 1.4 allows for scan, the clock tree and repair growing the
+synthesized area. On the first five-resolver partition these grew it by a
+factor of 1.31 up to global routing, and the factor of 1.2 planned at first
+left that partition at 47.8% (run grt-5). The utilization of 46% counts cells
+with taps, excluding fill and decap, plus SRAMs, over the core, and it is
+judged at the routed database. The outline is fixed at RTL freeze from the
+measured areas.
 
-The die leaves each partition at most 131 um of width, so this outline has
-almost no margin. A core of 129 x 176.3 um at 46% holds five SRAMs and about
-2,870 um2 of synthesized cells. A larger cell area at RTL freeze widens the die
-beyond 562 um.
+The partition's height is chosen to hold the top at 2.2:1. A partition of the
+same area in the first strip of 20 rows would be 141 um wide, and four of them
+would widen the die to 603 um (2.36:1).
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
@@ -530,21 +533,21 @@ south. The fifth copy, for resolver 4, stands upright between the columns in
 the north half, level with the upper copies and unmirrored, so that its pins
 face west. Each resolver is placed beside its copy's pins.
 
-The columns set the core's height. Two copies take 168 um, 10 rows (2.7 um)
-separate them, and a strip of 20 rows (5.4 um) runs along the south edge under
-the columns. In whole rows of 0.27 um this is 176.3 um, and the width of
-129 um follows from the core area.
+The columns and the south strip set the core's height. Two copies take 168 um,
+10 rows (2.7 um) separate them, and a strip of 48 rows (12.96 um) runs along
+the south edge under the columns. In whole rows of 0.27 um this is 183.9 um,
+and the width of 133.5 um follows from the core area.
 
-The channel between the columns is 129 - 2 x 16.72 = 95.6 um wide. In the north
-half the fifth copy takes 16.7 um of it and leaves 78.9 um. The pins of
+The channel between the columns is 133.5 - 2 x 16.72 = 100 um wide. In the north
+half the fifth copy takes 16.7 um of it and leaves 83.3 um. The pins of
 resolvers 1 and 4 face the part west of the fifth copy, and those of resolver
 2 the part east of it, so the fifth copy stands with two thirds of the free
-width (about 53 um) to its west and one third (about 26 um) to its east. The
+width (about 55 um) to its west and one third (about 28 um) to its east. The
 south half of the channel is open for its full width. The queue, the merge,
 the level mirror and the input and output registers sit there and in the
 strip, along the south edge.
 
-All 544 ports of the partition sit on its 131 um south edge on M5, which has
+All 544 ports of the partition sit on its 135.5 um south edge on M5, which has
 about 2,700 tracks. From west to east they run scan, requests, masks, clock
 and reset, rows, levels and the live mask, so that the masks leave near the
 middle of the edge.
@@ -771,9 +774,11 @@ shares and the uncertainty add up to one period.
 An input's budget is 70 ps of clock to output at the top's register plus
 0.8 ps/um of repeated M5 wire at SS, over the longest route to any of the four
 instances, rounded up. An output's budget is the same wire plus 30 ps of setup
-at the top's register. The routes assume partitions no wider than 131 um,
+at the top's register. The routes were measured for partitions 131 um wide,
 partition ``p`` spanning x = 1 + 143p to 132 + 143p um, with their south edge
-76 um above the die's.
+76 um above the die's. The routed partition is 135.5 um wide, which lengthens
+the farthest route by up to 14 um (11 ps). The budgets are kept, and the flat
+timing run across both levels judges the sum.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
 # Top-level sign-off
-include = "signoff/mgt.limits.toml"
+include = ["signoff/mgt.limits.toml", "signoff/mgt.bumps.toml"]
 design = "design.json"
 
 [files]

@@ -13,3 +13,9 @@ mgt-pictures:
 		test $$size -lt 300000 || { echo "mgt-pictures: runs/mgt_$$picture.png has $$size bytes"; exit 1; }; \
 		echo "mgt-pictures: runs/mgt_$$picture.png, $$size bytes"; \
 	done
+
+# Bump feed points for the drop analysis
+# They follow the top's M9 straps, so they are written again whenever the outline changes.
+.PHONY: mgt-bumps
+mgt-bumps: $(call results,mgt)/2_floorplan.odb
+	BUMP_DATABASE=$< BUMP_SOURCES=signoff/mgt.bumps.toml openroad -exit -no_init -no_splash flow/mgt/bump_sources.tcl

@@ -36,7 +36,9 @@ export SYNTH_ARGS = -noabc
 export OUTLINE_UTILIZATION = 0.46
 export OUTLINE_GROWTH = 1.4
 export CORE_MARGIN = 1
-export SOUTH_STRIP_ROWS = 20
+# The south strip's rows also set the partition's height, and 48 of them keep four partitions
+# and their channels within a top outline of 2.2:1.
+export SOUTH_STRIP_ROWS = 48
 export SRAM_GAP_ROWS = 10
 export PRE_FLOORPLAN_TCL = $(PARTITION_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
