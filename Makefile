@@ -50,6 +50,10 @@ help:
 	@echo "make early                  signoff's early checks on every level"
 	@echo "make xcheck                 four-state simulation: no control output unknown after reset"
 	@echo "make xcheck-case            show that check failing on a design with an unreset output"
+	@echo "make scan-shift             shift a pattern through every scan chain of both levels"
+	@echo "make LEVEL-scan-shift       the same for one level"
+	@echo "make scan-shift-case        show that check failing on a flop whose scan enable is tied low"
+	@echo "make signoff                build every level to GDS, sign it off and run the project's own checks"
 
 # Testbench
 .PHONY: bench
@@ -233,11 +237,37 @@ ci-layout:
 	$(MAKE) -j1 --no-print-directory check-floorplan check-floorplan-case PLACED=3_3_place_gp
 	$(MAKE) -j1 --no-print-directory early PLACED=3_3_place_gp VIEW_STAGE=3_3_place_gp
 
+# Scan shift simulation
+# Each level is checked even where the other fails.
+.PHONY: scan-shift scan-shift-case $(LEVELS:%=%-scan-shift)
+scan-shift:
+	status=0; \
+	$(MAKE) -j1 --no-print-directory resolver_partition-scan-shift || status=1; \
+	$(MAKE) -j1 --no-print-directory mgt-scan-shift || status=1; \
+	exit $$status
+
+resolver_partition-scan-shift: $(call results,resolver_partition)/6_final.odb
+	bash scripts/scan_shift.sh --level resolver_partition --netlist $(call results,resolver_partition)/6_final.v \
+		--out $(BUILD)/scan_shift/resolver_partition
+
+# The top's chains 0 to 35 run through the partition's own netlist.
+mgt-scan-shift: $(call results,mgt)/6_final.odb $(call results,resolver_partition)/6_final.odb
+	bash scripts/scan_shift.sh --level mgt --netlist $(call results,mgt)/6_final.v \
+		--netlist $(call results,resolver_partition)/6_final.v --out $(BUILD)/scan_shift/mgt
+
+# Show the check failing on a partition whose first scan flop by name has its scan enable tied low
+scan-shift-case: $(call results,resolver_partition)/6_final.odb
+	if bash scripts/scan_shift.sh --level resolver_partition --netlist $(call results,resolver_partition)/6_final.v \
+		--out $(BUILD)/scan_shift/case --case tests/cases/scan_shift_flop_enable_low.tcl; then \
+		echo "scan-shift-case: the check passed a netlist with a flop that does not shift"; exit 1; \
+	fi
+	@echo "scan-shift-case: the check failed on the bad netlist, as it must"
+
 # Whole sign-off
 # It builds each level from its sources to GDS, runs signoff on it and then the project's own
 # checks. Every step runs even where an earlier one fails, so that one run shows every miss.
 # It takes hours, so CI leaves it out.
-SIGNOFF_STEPS := signoff-resolver_partition signoff-mgt scan-shift xcheck flat-timing check-targets
+SIGNOFF_STEPS := signoff-resolver_partition signoff-mgt scan-shift scan-shift-case xcheck xcheck-case flat-timing check-targets
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
