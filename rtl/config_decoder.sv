@@ -66,6 +66,8 @@ module config_decoder
   logic                       in_ready_q;
   logic                       in_ready_next;
   logic                       accepting_last;
+  logic                       open_next;
+  logic                       reply_ending;
 
   logic [CFG_BITS-1:0]        header;
   logic                       header_clock;
@@ -229,9 +231,14 @@ module config_decoder
   end
 
   // Drop ready with the last beat of a packet, so that one packet is taken at a time
+  // The reply's end is split out of the next state, so that cfg_out_ready, like cfg_in_valid
+  // and cfg_in_last, reaches the ready register through two gates.
   assign accepting_last = in_ready_q && cfg_in_valid && cfg_in_last;
+  assign open_next = (state != STATE_REPLY)
+                  && ((state_next == STATE_IDLE) || (state_next == STATE_BODY));
+  assign reply_ending = (state == STATE_REPLY) && cfg_out_valid && cfg_out_last;
   assign in_ready_next = init_done && !accepting_last
-                      && ((state_next == STATE_IDLE) || (state_next == STATE_BODY));
+                      && (open_next || (reply_ending && cfg_out_ready));
 
   always_ff @(posedge clock) begin
     if (reset) begin
