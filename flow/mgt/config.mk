@@ -19,7 +19,7 @@ export FLOW_SDC = $(SDC_FILE)
 # partition from its Liberty, so none of its RTL is read here.
 PARTITION_VIEWS ?= $(PROJECT)/build/resolver_partition/views
 PARTITION_LEF ?= $(PARTITION_VIEWS)/resolver_partition.lef
-PARTITION_SLOW_LIB ?= $(PARTITION_VIEWS)/resolver_partition_slow.lib
+export PARTITION_SLOW_LIB ?= $(PARTITION_VIEWS)/resolver_partition_slow.lib
 PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/resolver_partition_fast.lib
 BANK_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PARTITION_LEF)
@@ -77,6 +77,8 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_PIN = clk
+export PARTITION_CLOCK_PIN = core_clk
+export PARTITION_CLOCK_TCL = $(TOP_FLOW)/partition_clock.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Global route

@@ -21,3 +21,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 puts "Clock tree: [llength $::detached_clock_pins] SRAM clock pins detached"
+
+# Detach the partitions' clock pins named by PARTITION_CLOCK_PIN
+# Given the insertion delay of a partition's view, the tree builder balanced it on one macro tree
+# with the clock gates and delayed the top's registers by 430 ps to match. The partitions are fed
+# from the clock port once the tree is built instead.
+set ::detached_partition_pins {}
+set pin_name [env_var_or_empty PARTITION_CLOCK_PIN]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {$pin_name eq "" || ![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  lappend ::detached_partition_pins [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "Clock tree: [llength $::detached_partition_pins] partition clock pins detached"

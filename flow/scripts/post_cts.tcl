@@ -92,6 +92,11 @@ foreach detached $::detached_clock_pins {
   puts "Clock tree: [[$iterm getInst] getName] on [$branch getName], [expr {$distance / [$block getDbUnitsPerMicron]}] um from its leaf"
 }
 
+# Feed the partitions' clock pins
+if {[llength $::detached_partition_pins] > 0} {
+  source $::env(PARTITION_CLOCK_TCL)
+}
+
 # Time the built tree against the port budgets
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
