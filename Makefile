@@ -53,6 +53,10 @@ help:
 	@echo "make scan-shift             shift a pattern through every scan chain of both levels"
 	@echo "make LEVEL-scan-shift       the same for one level"
 	@echo "make scan-shift-case        show that check failing on a flop whose scan enable is tied low"
+	@echo "make flat-timing            time both levels flat in sta, every mode at slow and fast"
+	@echo "make flat-timing-case       show flat timing failing on a netlist its parasitics lack"
+	@echo "make check-targets          the targets that signoff does not measure, on each final database"
+	@echo "make check-targets-case     show that check failing on a channel wider than 12 um"
 	@echo "make signoff                build every level to GDS, sign it off and run the project's own checks"
 
 # Testbench
@@ -263,11 +267,51 @@ scan-shift-case: $(call results,resolver_partition)/6_final.odb
 	fi
 	@echo "scan-shift-case: the check failed on the bad netlist, as it must"
 
+# Flat timing
+# Each mode and corner is one sta session on four threads, run one after another.
+# FLAT_TIMING_ARGS can name other netlists and parasitics (scripts/flat_timing.sh --help).
+.PHONY: flat-timing flat-timing-case
+flat-timing:
+	bash scripts/flat_timing.sh $(FLAT_TIMING_ARGS)
+
+# Show flat timing failing on a netlist with a buffer that its parasitics lack
+flat-timing-case:
+	if bash scripts/flat_timing.sh --out $(BUILD)/flat_timing_case --modes func --corners slow \
+		--case tests/cases/flat_timing_unextracted_buffer.tcl $(FLAT_TIMING_ARGS); then \
+		echo "flat-timing-case: the check passed a netlist without parasitics"; exit 1; \
+	fi
+	grep -q "lack parasitics" $(BUILD)/flat_timing_case/func_slow.log
+	@echo "flat-timing-case: flat timing failed on the unextracted buffer, as it must"
+
+# Targets that sign-off does not measure, on each level's final database
+# LEVEL picks one level and DATABASE another database of it.
+.PHONY: check-targets check-targets-case
+check-targets:
+	status=0; \
+	for level in $(or $(LEVEL),$(LEVELS)); do \
+		database=$(or $(DATABASE),$(BUILD)/$$level/results/asap7/$$level/$(VARIANT)/6_final.odb); \
+		TARGETS_LEVEL=$$level TARGETS_DATABASE=$$database \
+			openroad -no_init -no_splash -threads 1 -exit scripts/check_targets.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Show the check failing on a top whose channel is too wide
+check-targets-case:
+	mkdir -p $(BUILD)/check_targets_case
+	if TARGETS_LEVEL=mgt TARGETS_DATABASE=$(or $(DATABASE),$(call results,mgt)/6_final.odb) \
+		TARGETS_CASE=tests/cases/check_targets_wide_channel.tcl \
+		openroad -no_init -no_splash -threads 1 -exit scripts/check_targets.tcl \
+		| tee $(BUILD)/check_targets_case/check_targets.log; then \
+		echo "check-targets-case: the check passed a channel wider than the limit"; exit 1; \
+	fi
+	grep -q "^FAIL plain channels" $(BUILD)/check_targets_case/check_targets.log
+	@echo "check-targets-case: the check failed on the wide channel, as it must"
+
 # Whole sign-off
 # It builds each level from its sources to GDS, runs signoff on it and then the project's own
 # checks. Every step runs even where an earlier one fails, so that one run shows every miss.
 # It takes hours, so CI leaves it out.
-SIGNOFF_STEPS := signoff-resolver_partition signoff-mgt scan-shift scan-shift-case xcheck xcheck-case flat-timing check-targets
+SIGNOFF_STEPS := signoff-resolver_partition signoff-mgt scan-shift scan-shift-case xcheck xcheck-case flat-timing flat-timing-case check-targets check-targets-case
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
