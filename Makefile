@@ -41,7 +41,7 @@ help:
 	@echo "make resolver_partition-views"
 	@echo "                            write the partition's LEF and slow, fast and typical Liberty for the top"
 	@echo "make resolver_partition-picture"
-	@echo "                            draw the placed partition into runs/"
+	@echo "                            draw the routed partition into runs/"
 	@echo "make ci                     everything that CI runs"
 	@echo "make ci-flow                the partition through global placement, with the flow checks"
 	@echo "make LEVEL-check-flow       hold a placed level to its constraints, macros and supplies"
@@ -179,15 +179,14 @@ check-floorplan-case: $(call results,resolver_partition)/$(PLACED).odb
 	grep -q "^FAIL macro orientation" $(call logs,resolver_partition)/check_floorplan_case.log
 	@echo "check-floorplan-case: the check failed on the bad floorplan, as it must"
 
-# Picture of the placed partition
+# Picture of the routed partition
 .PHONY: resolver_partition-picture
-resolver_partition-picture: $(call results,resolver_partition)/3_place.odb
-	$(call flow,resolver_partition) 3_place.odb.def
+resolver_partition-picture: $(call results,resolver_partition)/6_final.odb
 	klayout -zz -r $(PROJECT)/flow/scripts/layout_picture.py \
-		-rd def_file=$(call results,resolver_partition)/3_place.odb.def \
+		-rd def_file=$(call results,resolver_partition)/6_final.def \
 		-rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
 		-rd picture_width=500 \
-		-rd png_file=$(PROJECT)/runs/resolver_partition_placed.png
+		-rd png_file=$(PROJECT)/runs/resolver_partition_routed.png
 
 # Partition flow for CI
 # It skips the flow's stage reports, which change no database and take about 90 s.

@@ -9,9 +9,16 @@ options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.produce_special_routing = False
 options.lefdef_config.produce_routing = False
 
+layout = pya.Layout(True)
+layout.read(def_file, options)
+
+# Leave out fill, decap and tap cells, which fill every free site of a routed level
+physical = [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith(("FILLER", "DECAP", "TAPCELL"))]
+for cell_index in physical:
+    layout.delete_cell(cell_index)
+
 view = pya.LayoutView()
-index = view.load_layout(def_file, options, True)
-layout = view.cellview(index).layout()
+index = view.show_layout(layout, True)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.clear_layers()
