@@ -94,7 +94,7 @@ RTL := $(wildcard $(PROJECT)/rtl/*.sv)
 missing = $(if $(wildcard $(1)),,$(1))
 
 define level_stages
-.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-finish
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-repair $(1)-finish
 
 $(1)-synth: $($(1)_needs)
 	$(call flow,$(1)) clean_synth
@@ -133,11 +133,20 @@ $(1)-grt: $(call results,$(1))/4_cts.odb
 $(call results,$(1))/5_1_grt.odb: $(call missing,$(call results,$(1))/4_cts.odb)
 	$(call flow,$(1)) do-grt
 
+# Detailed routing ends with a repair on the routed wires, which writes the routed database.
 $(1)-route: $(call results,$(1))/5_1_grt.odb
-	$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
+		ECO_SOURCE=5_3_fillcell.odb ECO_TARGET=5_route.odb
 
 $(call results,$(1))/5_route.odb: $(call missing,$(call results,$(1))/5_1_grt.odb)
-	$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
+		ECO_SOURCE=5_3_fillcell.odb ECO_TARGET=5_route.odb
+
+$(1)-repair: $(call results,$(1))/5_3_fillcell.odb
+	$(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
+		ECO_SOURCE=5_3_fillcell.odb ECO_TARGET=5_route.odb
 
 $(1)-finish: $(call results,$(1))/5_route.odb
 	$(call flow,$(1)) do-finish

@@ -455,9 +455,17 @@ module config_decoder
     end
   end
 
+  // Arm the checks once a reset has acted
+  // From power-up the synchronized reset takes two edges to assert, and the state before it is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clock)
+    if (reset)
+      checks_armed <= 1'b1;
+
   // Checks
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!in_valid_q || (state == STATE_IDLE) || (state == STATE_BODY));
       assert (!(init_active && (access_request != '0)));
     end

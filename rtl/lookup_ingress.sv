@@ -245,9 +245,17 @@ module lookup_ingress
     stage_tag <= head.tag;
   end
 
+  // Arm the checks once a reset has acted
+  // From power-up the synchronized reset takes two edges to assert, and the state before it is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clock)
+    if (reset)
+      checks_armed <= 1'b1;
+
   // Checks
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(ready_q && spare_valid));
       assert (!(token_issue && head_valid));
       assert (backlog_sum <= (BACKLOG_BITS+1)'(2 ** BACKLOG_BITS));

@@ -82,9 +82,17 @@ module request_queue
     assign entries[i] = entry;
   end
 
+  // Arm the checks once a reset has acted
+  // From power-up the synchronized reset takes two edges to assert, and the state before it is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clock)
+    if (reset)
+      checks_armed <= 1'b1;
+
   // Check for overflow
   always @(posedge clock)
-    if (!reset)
+    if (checks_armed && !reset)
       assert (!(push && kept[DEPTH-1]));
 
   assign head = entries[0];

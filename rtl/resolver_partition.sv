@@ -114,9 +114,17 @@ module resolver_partition
     .head_tag(head_tag)
   );
 
+  // Arm the checks once a reset has acted
+  // From power-up the synchronized reset takes two edges to assert, and the state before it is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge core_clk)
+    if (reset)
+      checks_armed <= 1'b1;
+
   // Check that no slot arrives during init
   always @(posedge core_clk)
-    if (!reset)
+    if (checks_armed && !reset)
       assert (!(req_valid && init_active));
 
   // Issue passes and tokens

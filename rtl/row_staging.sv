@@ -94,9 +94,17 @@ module row_staging
 
   assign staged_complete = &staged;
 
+  // Arm the checks once a reset has acted
+  // From power-up the synchronized reset takes two edges to assert, and the state before it is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clock)
+    if (reset)
+      checks_armed <= 1'b1;
+
   // Check that a token finds the whole row
   always @(posedge clock)
-    if (!reset)
+    if (checks_armed && !reset)
       assert (!write_issue || staged_complete);
 
   // Write zero rows during init

@@ -1,0 +1,93 @@
+# Repair on the routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_SOURCE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Time the routed wires against the committed constraints
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Extract the routed wires, and give each corner its own copy
+# Read once for all corners, the fast corner's hold came out wrong.
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+extract 5_4_repair_before
+puts "Repair: before"
+report_tns
+report_wns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Note each cell's master and place, to find the nets that the repair touches
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair slew, then setup and hold, with the fill cells out of the way
+remove_fillers
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 3 -skip_pin_swap
+repair_timing -hold -hold_margin 3
+detailed_placement
+check_placement -verbose
+
+# Unroute every net on a new, moved or resized cell
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Repair: [dict size $touched] nets to route again"
+
+# Route the touched nets, keeping the others' wires
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 30
+detailed_route \
+  -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "the repaired design has unrouted nets"
+}
+
+# Fill again and join the supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Time the repaired wires
+extract 5_4_repair_after
+puts "Repair: after"
+report_tns
+report_wns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET)
