@@ -855,9 +855,31 @@ lengths are estimates from the pin map and the bank row.
        below each partition
      - up to 360 um
 
-The top's clock tree balances each partition's clock pin against the
-partition's own insertion delay. A flat timing run reads the netlists and
-parasitics of both levels and checks the boundary paths end to end.
+Clock trees
+~~~~~~~~~~~
+
+Each level's tree is built by the flow's tree builder from ``BUFx12`` buffers,
+with clock wires estimated as M5. The scripts add three things to it.
+
+* SRAM clock pins. The partition's five SRAMs stay on the builder's own macro
+  tree, because its north SRAMs stand more than 90 um from any register. The
+  top's eight banks are taken off the tree before it is built and hung on the
+  branch that feeds the nearest ungated leaf, so that each bank is clocked
+  one buffer ahead of the registers around it.
+* Partition clock pins. The top takes them off the tree before it is built.
+  Afterwards each is fed from the clock port through a buffer beside its pin,
+  and the long wires from the port are buffered. Buffer stages then go ahead
+  of the top's whole tree until the mean arrival at the top's registers meets
+  the partitions' registers, which is the arrival at the partition's pin plus
+  the insertion delay given in its view (336 ps at the slow corner for the
+  routed partition).
+* Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``, because the
+  SRAM inputs need about 50 ps of hold at every corner.
+
+The constraints are read again after the tree, so that the port budgets count
+from the propagated mean arrival, and setup and hold are then repaired at the
+slow and fast corners. A flat timing run reads the netlists and parasitics of
+both levels and checks the boundary paths end to end.
 
 Power and IR drop
 -----------------
