@@ -133,17 +133,14 @@ $(1)-grt: $(call results,$(1))/4_cts.odb
 $(call results,$(1))/5_1_grt.odb: $(call missing,$(call results,$(1))/4_cts.odb)
 	$(call flow,$(1)) do-grt
 
-# Detailed routing ends with a repair on the routed wires, which writes the routed database.
 $(1)-route: $(call results,$(1))/5_1_grt.odb
-	$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route.sdc
-	$(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
-		ECO_SOURCE=5_3_fillcell.odb ECO_TARGET=5_route.odb
+	$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(call results,$(1))/5_route.odb: $(call missing,$(call results,$(1))/5_1_grt.odb)
-	$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route.sdc
-	$(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
-		ECO_SOURCE=5_3_fillcell.odb ECO_TARGET=5_route.odb
+	$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Repair on the routed wires, written as the routed database
+# Its detailed routing still reroutes every net, so no stage runs it yet.
 $(1)-repair: $(call results,$(1))/5_3_fillcell.odb
 	$(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
 		ECO_SOURCE=5_3_fillcell.odb ECO_TARGET=5_route.odb
