@@ -30,3 +30,11 @@ ci-flow-5,resolver_partition,global placement,,,,,,,,make ci-flow took 730 s on 
 ci-flow-5b,resolver_partition,global placement,,,,,,,,make ci-flow with the stage reports skipped took 638 s on 8 threads; global placement 289 s of it
 mgt-r5-place,mgt,detailed placement,-29.2,-35.6,,,,2150.9,22522,five-resolver partition views from place-5; die 567.9 x 255.5 um (2.22:1); worst path cfg_out_ready to the config input ready register; SLVT 8.6% of cells without taps; mgt_five_resolver_placement.rst
 mgt-r5-grt,mgt,global route,-47.1,-645.9,,0,,2150.9,22522,global route of mgt-r5-place with ideal clocks and no repair; bank row at most 65% of free east-west tracks (cut through bank 4); flow/mgt/route_placed.tcl; mgt_five_resolver_placement.rst
+place-6,resolver_partition,detailed placement,0,0,,,,3555.6,,level mirror with load enables; outline factor 1.4 and a 48-row strip: 135.5 x 185.9 um; utilization 43%; resolver_partition_routed.rst
+cts-6,resolver_partition,clock tree,0,0,,,,3779.6,,hold repair with the HB delay cells: 2040 of them; resolver_partition_routed.rst
+grt-6,resolver_partition,global route,0,0,,0,,3999.6,,109 more hold buffers; utilization 45%; resolver_partition_routed.rst
+route-6,resolver_partition,detailed route,-17.0,-118.3,,0,0,3914.4,26082,79 min of detailed routing; utilization 45.0%; SLVT 14.8%; extracted by the final report; resolver_partition_routed.rst
+signoff-6,resolver_partition,sign-off,-16.9,,4.7,,0,3914.4,26082,SIGNOFF FAIL: gatesim ir slack clocks electrical record; IR 0.94% VDD and 1.14% VSS; port skew 73 ps; 46.2 mW; resolver_partition_routed.rst
+mgt-place-2,mgt,detailed placement,-13.0,,,,,,,views of grt-6; die 580.3 x 263.0 um (2.21:1); config decoder ready path cut to two gates; mgt_routed.rst
+mgt-cts-4,mgt,clock tree,-0.1,,10.0,,,,,partitions fed from the clock port; 6 delay stages ahead of the top's tree; 1138 hold buffers; views of route-6; mgt_routed.rst
+mgt-grt-3,mgt,global route,-60.9,-22089,10.0,0,,,,worst at partition 0's req_ inputs; 1390 hold buffers; 45 min of repair; mgt_routed.rst

@@ -48,8 +48,17 @@ set slots [list \
 set channel [expr {$east - $west - 2 * $sram_width}]
 lappend slots [list [expr {$west + $sram_width + 2.0 * $channel / 3}] $north R0]
 
+# Place each copy, and lower a north copy that the snap to the routing grid lifted above the last row
 foreach name $names slot $slots {
   lassign $slot x y orientation
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-  [dict get $srams $name] setPlacementStatus FIRM
+  set inst [dict get $srams $name]
+  set excess [expr {double([[$inst getBBox] yMax] - [$core yMax]) / $dbu}]
+  if {$excess > 0} {
+    place_macro -macro_name $name -location [list $x [expr {$y - 2 * $excess}]] -orientation $orientation
+  }
+  if {[[$inst getBBox] yMax] > [$core yMax]} {
+    error "$name stands above the core"
+  }
+  $inst setPlacementStatus FIRM
 }
