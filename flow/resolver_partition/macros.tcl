@@ -55,7 +55,9 @@ foreach name $names slot $slots {
   set inst [dict get $srams $name]
   set excess [expr {double([[$inst getBBox] yMax] - [$core yMax]) / $dbu}]
   if {$excess > 0} {
-    place_macro -macro_name $name -location [list $x [expr {$y - 2 * $excess}]] -orientation $orientation
+    lassign [$inst getLocation] placed_x placed_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $placed_x [expr {$placed_y - round(2 * $excess * $dbu)}]
   }
   if {[[$inst getBBox] yMax] > [$core yMax]} {
     error "$name stands above the core"
