@@ -273,3 +273,30 @@ the reply timing, so the changed plan was reviewed again in the same way.
      - minor
      - The workload run measures over whole pairs of cycles.
      - ``+test=workload``.
+   * - 28
+     - The partition's views give its clock pin 358 ps of insertion delay.
+       On one macro tree with the top's clock gates, the tree builder
+       delays the top's registers to 896 ps after the port, and the reset
+       pin's bound of one period from the mean arrival fails by 248 ps.
+     - serious
+     - The partitions' clock pins are fed from the clock port after the tree
+       is built, and buffer stages ahead of the top's tree bring its
+       registers to the partitions' registers.
+     - Run ``mgt-cts-4``.
+   * - 29
+     - The clock port's net is buffered as a chain along the strip, so the
+       four partitions' pins are reached 170 to 383 ps after the port.
+       Partition 0's registers are then clocked about 150 ps before the
+       top's, and the top's paths into it miss setup by 61 ps after repair.
+     - serious
+     - Open. The four pins need one arrival, from a balanced feed or from
+       stages per partition, before the top's tree is delayed to them.
+     - Run ``mgt-grt-3``; flat timing.
+   * - 30
+     - At a placement density of 0.60 the partition's cells pack into the
+       lower middle of the core, and detailed routing starts from 11,429
+       violations, mostly on M2, and takes 79 minutes.
+     - moderate
+     - Open. A lower density spreads the cells over the empty north half of
+       the channel.
+     - Run ``route-6``.

@@ -2,6 +2,9 @@
 include = ["signoff/mgt.limits.toml", "signoff/mgt.bumps.toml"]
 design = "design.json"
 
+# The top's checks read four partitions flat, so every tool gets twice its time.
+patience = 2
+
 [files]
 synth = "build/mgt/results/asap7/mgt/base/1_2_yosys.v"
 odb = "build/mgt/results/asap7/mgt/base/6_final.odb"
