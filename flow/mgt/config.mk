@@ -23,6 +23,8 @@ export PARTITION_SLOW_LIB ?= $(PARTITION_VIEWS)/resolver_partition_slow.lib
 PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/resolver_partition_fast.lib
 BANK_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PARTITION_LEF)
+PARTITION_GDS ?= $(PROJECT)/build/resolver_partition/results/asap7/resolver_partition/base/6_final.gds
+export ADDITIONAL_GDS = $(PARTITION_GDS)
 export ADDITIONAL_LIBS = $(BANK_LIB) $(PARTITION_SLOW_LIB)
 
 # Corners and threshold voltages
