@@ -5,11 +5,12 @@ set dbu [$block getDbUnitsPerMicron]
 set ::buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 
 # Put a buffer ahead of some loads of a net, and return the net that it drives
+# The net takes a name of its own, because a netlist can't give a wire and a cell one name.
 proc add_buffer {net loads name location} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set buffer [odb::dbInst_create $block $::buffer_master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   foreach mterm [$::buffer_master getMTerms] {
     if {[$mterm getSigType] ne "SIGNAL"} {
