@@ -83,6 +83,30 @@ modes = ["shift"]
 input_ns = [0.0, 0.455]
 output_ns = [0.0, 0.455]
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_status.captured"]
+reason = "each link_up bit is captured at its pin in link_clk and then passes a two-flop synchronizer into core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_link_reset.u_sync.first_stage", "u_link_reset_core.u_sync.first_stage"]
+reason = "the link reset pin is synchronized into each domain before it is used"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_config_reset.u_sync.first_stage"]
+reason = "the core reset pin is synchronized before it is used"
+
+# Hash bits that no resolver reads
+[[allow]]
+what = "unread_input"
+names = ["lookup_hash"]
+reason = "a lookup carries a 12-bit flow hash, and a resolver takes the first link at or after its low seven bits, so bits 11 to 7 of each pipe are unread"
+
 [[coverage.exclude]]
 module = "config_decoder"
 text = ["default: begin"]
