@@ -193,7 +193,9 @@ is read and written in the same cycle.
    * - request queue and pass sequencer
      - four entries, one pass per cycle
    * - level mirror
-     - 256 flops holding the 2-bit level of every link
+     - 256 flops holding the 2-bit level of every link, loaded by enable in
+       slices of 16 links (no clock gate, because a gate's enable from the
+       ``level_`` ports missed setup at the gate)
    * - live register
      - the live mask as received from the top
    * - resolvers

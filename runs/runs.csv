@@ -38,3 +38,6 @@ signoff-6,resolver_partition,sign-off,-16.9,,4.7,,0,3914.4,26082,SIGNOFF FAIL: g
 mgt-place-2,mgt,detailed placement,-13.0,,,,,,,views of grt-6; die 580.3 x 263.0 um (2.21:1); config decoder ready path cut to two gates; mgt_routed.rst
 mgt-cts-4,mgt,clock tree,-0.1,,10.0,,,,,partitions fed from the clock port; 6 delay stages ahead of the top's tree; 1138 hold buffers; views of route-6; mgt_routed.rst
 mgt-grt-3,mgt,global route,-60.9,-22089,10.0,0,,,,worst at partition 0's req_ inputs; 1390 hold buffers; 45 min of repair; mgt_routed.rst
+mgt-route-1,mgt,detailed route,-296.6,-2986.7,,0,0,,16838,73 min of detailed routing; final report on extracted wires: 110 setup and 5 hold misses; SLVT 9.9%; widest channel 11.97 um; mgt_routed.rst
+mgt-signoff-1,mgt,sign-off,-297.7,,-5.3,,,,16838,SIGNOFF FAIL: structure crossings electrical slack macros clocks ir (structure and crossings since listed); IR 8.19% VDD and 5.56% VSS; port skew 150 ps; mgt_routed.rst
+flat-1,mgt,flat timing,-846.2,-92416.8,-34.0,,,,121194,both levels' netlists and signoff's parasitics in sta; func slow; func fast -314.1 setup and -15.8 hold; shift setup +92.9; mgt_routed.rst

@@ -19,3 +19,12 @@ mgt-pictures:
 .PHONY: mgt-bumps
 mgt-bumps: $(call results,mgt)/2_floorplan.odb
 	BUMP_DATABASE=$< BUMP_SOURCES=signoff/mgt.bumps.toml openroad -exit -no_init -no_splash flow/mgt/bump_sources.tcl
+
+# Picture of the routed top, with the partitions as their abstracts
+.PHONY: mgt-picture
+mgt-picture: $(call results,mgt)/6_final.odb
+	klayout -zz -r $(PROJECT)/flow/scripts/layout_picture.py \
+		-rd def_file=$(call results,mgt)/6_final.def \
+		-rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(VIEWS)/resolver_partition.lef" \
+		-rd picture_width=900 \
+		-rd png_file=$(PROJECT)/runs/mgt_routed.png
