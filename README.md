@@ -45,15 +45,15 @@ on the RTL of commit `c93050d`.
 | partition cells | 24,000 (estimate) | 20,842 logic cells synthesized, 26,082 placed with taps | `signoff-6` |
 | partition utilization | 46% at the routed database | 45.0% | `route-6` (`make check-targets`) |
 | partition core and die | fixed at RTL freeze | core 133.4 x 183.6 um (24,498 um2), die 135.5 x 185.9 um (25,183 um2) | `signoff-6` |
-| top core and die | about 2.2:1 | TOP_AREA | `mgt-signoff-1` |
+| top core and die | about 2.2:1 | die 580.3 x 263.0 um (2.21:1, 152,620 um2), core 579.2 x 261.9 um (151,679 um2), 71.8% of the core under cells, SRAMs and partitions | `mgt-signoff-1` |
 | channels between partitions | at most 12 um | 11.97 um | `make check-targets` |
 | SLVT share | at most 35% of cells | partition 14.8%, top 9.9% | `make check-targets` |
 | scan chains | at most about 600 flops, one clock each, pattern shifted through | 36 partition chains of 564 or 565 flops, 4 top chains of 569 or 570, one `link_clk` chain of 130; every chain passed | `make scan-shift` |
 | port budgets (lookups, masks, fill, config) | 45%, 45%, 40%, 50% | in the SDC; the `sdc` check passed at both levels | `signoff-6`, `mgt-signoff-1` |
 | port-register skew | within 45 ps of the mean (5%) | partition 72.9 ps (read data registers), top 149.7 ps | `signoff-6`, `mgt-signoff-1` |
 | static IR drop | 0.5% partition, 2.5% top | partition 0.94% VDD, 1.14% VSS; top 8.19% VDD, 5.56% VSS | `signoff-6`, `mgt-signoff-1` |
-| power (workload) | none | partition 46.2 mW; TOP_POWER | `signoff-6`, `mgt-signoff-1` |
-| DRC | no class beyond a stock block's | partition: none judged (21,576 markers in 14 stock classes); TOP_DRC | `signoff-6`, `mgt-signoff-1` |
+| power (workload) | none | partition 46.2 mW; whole design 237.3 mW, of which 226.2 mW in the partitions and banks | `signoff-6`, `mgt-signoff-1` |
+| DRC | no class beyond a stock block's | partition: none judged (21,576 markers in 14 stock classes); top: none judged (131,285 markers in 18 stock classes, 319 of 1,593 windows) | `signoff-6`, `mgt-signoff-1` |
 | LVS (metal traced to pins) | clean | pass at both levels | `signoff-6`, `mgt-signoff-1` |
 | ECO budgets (masks, fill) | 55%, 50% | not started | |
 
