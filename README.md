@@ -134,10 +134,10 @@ It builds each level from its sources to GDS, writes the partition's views
 for the top, runs `signoff run` on both levels and then the project's own
 checks: the scan shift simulation, the four-state reset check, the flat
 timing run and the targets that `signoff` does not measure, each with the
-case that shows it failing. It takes about five hours on 8 threads, most of
-it in detailed routing, and it has not yet been run whole from a clean
-checkout: the runs in `runs/` were made stage by stage with the targets
-below.
+case that shows it failing. From the stage times of these runs it takes about
+six hours on 8 threads, most of it in global and detailed routing. It has not
+yet been run whole from a clean checkout: the runs in `runs/` were made stage
+by stage with the targets below.
 
 | command | does |
 |---|---|
