@@ -122,7 +122,7 @@ unconnected supplies), holds the placed partition to the floorplan and scan
 targets, shows that check failing on a bad floorplan, and runs
 `signoff run --early` on the placed partition and the synthesized top. It
 also runs the four-state reset check (`make xcheck`) and shows it failing on
-a design with an unreset output. On this machine the last rehearsal took 18 minutes, with a detailed route running beside it.
+a design with an unreset output. On this machine the last two rehearsals took 16 and 18 minutes.
 
 The whole sign-off is
 
