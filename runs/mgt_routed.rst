@@ -199,6 +199,9 @@ The worst path runs from the decoder's ``row_data`` register into partition
 0's row staging: launched at 627 ps, it arrives at 2,118 ps against a capture
 clock of 410 ps plus one period. The mean clock arrival at the slow corner is
 580 ps at the top's registers and 437, 497, 560 and 609 ps in partitions 0 to
-3, which is the feed chain seen at global routing. Hold misses by 34 ps on
-a path that does not cross the boundary (the crossing paths keep 18.6 ps),
-which neither level's own run shows. That path has not been traced yet.
+3, which is the feed chain seen at global routing. Hold misses by 34 ps
+from the ``cfg_in_data`` port to the decoder's input register. That port's
+delay counts from the mean arrival over every register of both levels
+(495 ps) in the flat run, where ``signoff`` counts from the top's registers
+(580 ps), so the miss comes from the flat run's reference and not from the
+layout. The crossing paths keep 18.6 ps of hold.
