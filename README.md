@@ -33,7 +33,7 @@ on the RTL of commit `c93050d`.
 | hold, partition | met at SS and FF | +4.7 ps at FF, +8.7 ps at SS, both modes | `signoff-6` |
 | core clock, top (partition views) | 909 ps, setup met at SS with 5% OCV in every mode | -297.7 ps at SS in `func` (109 endpoints, into partition 0) | `mgt-signoff-1` |
 | hold, top | met at SS and FF | -5.3 ps at FF on two scan paths | `mgt-signoff-1` |
-| flat timing, both levels | met | setup -846.2 ps at SS and -314.1 ps at FF in `func`; hold -34.0 ps at SS and -15.8 ps at FF; `shift` setup +92.9 ps | `flat-1` |
+| flat timing, both levels | met | setup -846.2 ps at SS and -314.1 ps at FF in `func`; hold -34.0 ps at SS and -15.8 ps at FF on config input ports, counted from the flat run's own reference; `shift` setup +92.9 ps | `flat-1` |
 | lookups per 1,000 cycles | at least 4,000 | 4,000 | bench `+test=workload` |
 | two-pass lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `+test=workload` |
 | latency, one pass | at most 13 cycles | 13 | bench `+test=workload` |
