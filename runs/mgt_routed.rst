@@ -155,7 +155,10 @@ coverage, gate-level runs, constraints, exceptions, power, SDC, RTL proof,
 routing, mutants, LVS and DRC passed. The DRC deck ran on 319 of the die's
 1,593 windows and found 131,285 markers, all in 18 rules that stock blocks
 also break. The levels check stays open, since the partition's run is OPEN.
-The record check failed because ``runs/signoff.csv`` has no row for the top.
+The record check failed because ``runs/signoff.csv`` had no row for the top.
+A second run with ``--record`` (``mgt-signoff-2``), after the crossing and
+unread-input entries, ended in SIGNOFF OPEN: macros, IR drop, slack, clocks
+and electrical fail only as the pending list says, and levels stays open.
 
 The structure and crossing misses were configuration: the five unread hash
 bits of each pipe, which the specification leaves unused, and the three

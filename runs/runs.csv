@@ -41,3 +41,4 @@ mgt-grt-3,mgt,global route,-60.9,-22089,10.0,0,,,,worst at partition 0's req_ in
 mgt-route-1,mgt,detailed route,-296.6,-2986.7,,0,0,,16838,73 min of detailed routing; final report on extracted wires: 110 setup and 5 hold misses; SLVT 9.9%; widest channel 11.97 um; mgt_routed.rst
 mgt-signoff-1,mgt,sign-off,-297.7,,-5.3,,,,16838,SIGNOFF FAIL: structure crossings electrical slack macros clocks ir (structure and crossings since listed); IR 8.19% VDD and 5.56% VSS; port skew 150 ps; mgt_routed.rst
 flat-1,mgt,flat timing,-846.2,-92416.8,-34.0,,,,121194,both levels' netlists and signoff's parasitics in sta; func slow; func fast -314.1 setup and -15.8 hold; shift setup +92.9; mgt_routed.rst
+mgt-signoff-2,mgt,sign-off,-297.7,,-5.3,,0,,16838,SIGNOFF OPEN with --record after the crossing and unread-input entries: every miss on the pending list; levels open; mgt_routed.rst

@@ -18,8 +18,10 @@ SRAMs in grey, cells coloured by threshold voltage, fill and taps left out).
 
 The design is **not signed off**. Both levels have been taken through the
 flow to a routed database and GDS, and `signoff run` has been run on both in
-the `func` and `shift` modes at the slow and fast corners. The misses are
-listed below and in `signoff/pending`. The ECO revision has not been started.
+the `func` and `shift` modes at the slow and fast corners. Both runs end in
+SIGNOFF OPEN (`signoff-6`, `mgt-signoff-2`): every check that fails stands in
+`signoff/pending` with its figure, and the largest misses are the top's
+timing and the IR drop of both levels. The ECO revision has not been started.
 
 Figures come from the runs named in each row, recorded in `runs/`. The
 partition's runs used the RTL of commit `b197fde` (its RTL has not changed
