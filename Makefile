@@ -38,7 +38,8 @@ help:
 	@echo "make bench                  run the testbench"
 	@echo "make LEVEL-STAGE            run one stage of a level, LEVEL is one of $(LEVELS)"
 	@echo "                            and STAGE one of synth, floorplan, global-place, place, cts, grt, route, finish"
-	@echo "make LEVEL-vt-repair        swap the drivers of nets over the slew limit to SLVT on the routed database"
+	@echo "make LEVEL-vt-repair        swap cells of the routed database to other threshold voltages, for slew, setup and hold"
+	@echo "make LEVEL-repair           repair slew and hold with new cells on the routed database"
 	@echo "make resolver_partition-views"
 	@echo "                            write the partition's LEF and slow, fast and typical Liberty for the top"
 	@echo "make resolver_partition-picture"
@@ -151,13 +152,13 @@ $(call results,$(1))/5_route.odb: $(call missing,$(call results,$(1))/5_1_grt.od
 $(1)-vt-repair: $(call results,$(1))/5_route.odb
 	$(call vt_repair,$(1))
 
-# Repair on the routed wires with new cells, written as the routed database
-# Its detailed routing took an hour for its first pass over the top, so no stage runs it.
+# Repair with new cells on the routed database, at the slow corner alone, written in its place
+# Its detailed routing passes over the whole top three times, as long as a first routing, so no stage runs it.
 $(1)-repair: $(call results,$(1))/5_route.odb
 	$(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_repair_extract \
 		ECO_STEP=extract ECO_SOURCE=5_route.odb
 	$(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_repair \
-		ECO_STEP=repair ECO_SOURCE=5_route.odb ECO_TARGET=5_route.odb
+		ECO_STEP=repair ECO_SOURCE=5_route.odb ECO_TARGET=5_route.odb CORNERS=slow
 
 $(1)-finish: $(call results,$(1))/5_route.odb
 	$(call flow,$(1)) do-finish

@@ -105,6 +105,13 @@ export SKIP_BUFFER_REMOVAL = 1
 export VT_SETUP_MARGIN = 5
 export VT_HOLD_MARGIN = 3
 
+# Repair on the routed wires with new cells, in ps
+# The hold margin covers the 5.4 ps by which this flow's slow-corner session read the worst port
+# path's hold better than sign-off did on the same routed database.
+export ECO_SLEW_MARGIN = 0
+export ECO_HOLD_MARGIN = 5
+export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
+
 # Global route
 # The hook balances the partitions against the top's tree on the global routes before it
 # repairs, so the stock repairs are skipped and the hook runs them after the balance.

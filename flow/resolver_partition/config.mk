@@ -77,5 +77,10 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 10
 
+# Repair on the routed wires with new cells, in ps
+export ECO_SLEW_MARGIN = 0
+export ECO_HOLD_MARGIN = 0
+export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
+
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl

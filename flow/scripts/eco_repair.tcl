@@ -42,9 +42,16 @@ if {$::env(ECO_STEP) eq "extract"} {
 if {$::env(ECO_STEP) ne "repair"} {
   error "ECO_STEP is $::env(ECO_STEP), not extract or repair"
 }
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+
+# Repair at one corner
+# The port budgets reference the register nearest the mean clock arrival over every corner that the
+# session loads, and sign-off loads one a run. With slow and fast loaded, the top's reference register
+# sat 22 ps later than sign-off's at the slow corner, which hid a port path's hold miss of 16 ps.
+if {[llength $::env(CORNERS)] != 1} {
+  error "repair at one corner, not $::env(CORNERS)"
 }
+read_spef $spef
+report_state before
 
 # Note each cell's master and place, to find the nets that the repair touches
 set before [dict create]
@@ -52,26 +59,66 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew, then setup and hold, with the fill cells out of the way
-# Global routing runs incrementally, so that only the touched nets get new guides.
+# Repair only the pins over their limits and the hold misses, with the fill cells out of the way
+# Setup is left to the Vt repair, so that few nets need new wires.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 3 -skip_pin_swap
-repair_timing -hold -hold_margin 3
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Delay each endpoint that the hold repair left
+# repair_timing left the top's port path into a gated skid register unrepaired (RSZ-0064), so a delay
+# cell goes in front of the register's pin, again until the margin is met, at most three times.
+set delay_cell [get_lib_cells $::env(ECO_DELAY_CELL)]
+set delays 0
+foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 100 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set pin_name [get_full_name $pin]
+  for {set round 0} {$round < 3} {incr round} {
+    set slack [get_property [find_timing_paths -path_delay min -to $pin] slack]
+    if {$slack >= $::env(ECO_HOLD_MARGIN)} {
+      break
+    }
+    incr delays
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+      -buffer_name eco_hold_delay_$delays -net_name eco_hold_net_$delays
+    puts "Repair: delay cell $delays before $pin_name at [format %.1f $slack] ps of hold slack"
+  }
+  set slack [get_property [find_timing_paths -path_delay min -to $pin] slack]
+  puts "Repair: $pin_name ends at [format %.1f $slack] ps of hold slack"
+}
+
+# Legalize the new and resized cells around the others
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Unroute every net on a new, moved or resized cell
 set touched [dict create]
 set added 0
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     incr added
   } elseif {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
+  } else {
+    incr changed
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -86,9 +133,14 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "Repair: $added cells added, [dict size $touched] nets to route again"
+puts "Repair: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
+if {![dict size $touched]} {
+  puts "Repair: nothing to repair, the routed database stays as it was"
+  exit
+}
 
-# Route the touched nets, keeping the others' wires
+# Route the touched nets around the others' wires
+# The router keeps every net that still has wires for its first three passes.
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_5_repair_drc.rpt -verbose 1
 if {![design_is_routed]} {
