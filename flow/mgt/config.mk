@@ -122,3 +122,7 @@ export CONGESTION_TCL = $(TOP_FLOW)/congestion.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
+
+# Hand-off views
+# Input slew budget of the top's Liberty views, in ps, as for the partition's.
+export VIEW_INPUT_SLEW = 200

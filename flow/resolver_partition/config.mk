@@ -84,3 +84,9 @@ export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
 
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
+
+# Views for the top
+# Input slew budget of the views, in ps. Setup is written at it and hold at no slew, and the top keeps
+# every partition input within it. On the routed top of mgt-route-3, 138 of 1,355 partition inputs
+# stood above 200 ps at the slow corner.
+export VIEW_INPUT_SLEW = 200
