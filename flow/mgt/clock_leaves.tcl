@@ -44,9 +44,11 @@ proc centre {points} {
 }
 
 # Move each leaf buffer into the gap that holds most of its registers, and give each other gap
-# with two or more of them a buffer of its own beside the leaf buffer's input
+# with any of them a buffer of its own beside the leaf buffer's input
 # The tree builder places a leaf buffer at its registers' centre, which can fall beside a bank
-# from most of them, and the config decoder's leaves reach registers in several gaps.
+# from most of them, and the config decoder's leaves reach registers in several gaps. A single
+# register needs its own buffer too: row_data[9], 103 um and two banks from its leaf buffer, had
+# 245 ps of clock slew at TT in mgt-signoff-5.
 set moved 0
 set split 0
 set stranded 0
@@ -116,7 +118,7 @@ foreach net [$block getNets] {
     if {$gap == $best} {
       continue
     }
-    if {$count < 2 || $input eq ""} {
+    if {$input eq ""} {
       incr stranded $count
       continue
     }

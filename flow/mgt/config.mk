@@ -92,9 +92,11 @@ export HOLD_SLACK_MARGIN = 10
 
 # Repair margins
 # The routed top came out 240 ps worse than at global route and 194 pins over the slew limit,
-# so the repairs aim past both limits.
+# so the repairs aim past both limits. With a slew margin of 10%, 16 pins of mgt-signoff-5 still
+# ended up to 362 ps against 320, most behind OR4x1 drivers of the return crossbar, which have
+# no faster threshold voltage for the Vt repair.
 export SETUP_SLACK_MARGIN = 20
-export SLEW_MARGIN = 10
+export SLEW_MARGIN = 20
 
 # Keep the placer's buffers in timing repair
 # At global route the repair removed the buffer that split a row_data bit toward partitions 0 and 1,
