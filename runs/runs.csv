@@ -64,3 +64,11 @@ mgt-grt-10,mgt,global route,-55.2,-330.8,1.7,0,,,,38 min; 707 slew misses (parti
 mgt-route-3,mgt,detailed route,-2.3,-2.3,,0,0,,16779,1 h 40 min of detailed routing; Vt repair swapped 12 slew drivers and 213 cells for setup (-66.0 ps to +5.6 ps on its extraction) and slowed 12 for hold; final report -2.3 ps with the enable free; SLVT 11.3%; widest channel 11.90 um; every scan chain shifted; top_supply_and_slew.rst
 mgt-signoff-4,mgt,sign-off,8.8,0.0,-16.0,,0,2399.4,16779,SIGNOFF FAIL: hold -16.0 ps at SS on one port path (lookup_group[9] to pipe 0's spare[21]); 18 slew pins (worst 0.351 ns); port skew 60.2 ps (7 of 1068); clock slew 246 ps at TT (32 pins); IR 1.49% VDD and 1.22% VSS (passed); DRC none judged (287640 markers in 18 stock classes); LVS pass; 237.4 mW; record renewed; top_supply_and_slew.rst
 flat-3,mgt,flat timing,-22.0,-38.2,-0.4,,,,,make flat-timing on mgt-route-3 and route-7v with both sign-off runs' parasitics; func slow setup into partition 3's level mirror through its input hold buffer; hold -0.4 ps at SS in both modes on the lookup_group[9] port path; fast corner met; top_supply_and_slew.rst
+mgt-repair-1,mgt,routed repair,,,-10.6,,238,,16779,make mgt-repair on a copy of mgt-route-3 at the slow corner alone; 2 slew buffers and 3 delay cells (estimated hold +27.3 ps); 8 nets to route again; detailed routing 43 min for its first pass over the whole top with 238 violations left; stopped in the second pass; top_repair_and_views.rst
+route-8,resolver_partition,detailed route,0,0,7.3,0,0,3950.8,26359,make signoff from a clean clone at a2af712 (started at 51f712a); detailed routing 1 h 32 min; Vt repair one NOR2x2 to SLVT; the same figures as route-7v; make_signoff.rst
+signoff-9,resolver_partition,sign-off,6.4,,7.3,,0,3950.8,26359,SIGNOFF PASS in make signoff; make_signoff.rst
+mgt-cts-10,mgt,clock tree,0.0,0.0,,,,,,make signoff at a2af712; 24 leaf buffers moved and 15 added for other bank gaps; 16 registers left alone in another gap; 836 hold buffers; make_signoff.rst
+mgt-grt-11,mgt,global route,-47.9,-346.0,-1.5,0,,,,make signoff; 29 min after the session's stop and restart; 728 buffers in 501 nets for slew; make_signoff.rst
+mgt-route-4,mgt,detailed route,12.2,0.0,,0,0,,16368,make signoff; detailed routing 1 h 17 min; Vt repair 14 of 21 slew drivers (7 with no faster twin) and 178 cells for setup and 339 slowed for hold; SLVT 11.0%; widest channel 11.90 um; every scan chain shifted; make_signoff.rst
+mgt-signoff-5,mgt,sign-off,17.7,0.0,-5.4,,0,2340.6,16368,SIGNOFF FAIL: hold -5.4 ps at FF and -0.7 ps at TT on pipe 0's skid registers from lookup ports (SS met); 16 slew pins (worst 0.362 ns); clock slew 245 ps at TT (32 pins); port skew 40.9 ps (passed); IR 1.49% VDD and 1.23% VSS; DRC none judged (283168 markers in 18 stock classes); LVS pass; 237.4 mW; record renewed; make_signoff.rst
+flat-4,mgt,flat timing,-43.9,-475.9,-3.7,,,,,make flat-timing in make signoff on mgt-route-4 and route-8; func slow setup into partition 3's level mirror through its input hold buffer; hold -3.7 ps at FF in both modes on the lookup_hash[5] port path; make_signoff.rst

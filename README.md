@@ -17,85 +17,97 @@ left out).
 
 ## Status
 
-The partition is **signed off**: `signoff run` gave SIGNOFF PASS on it
-(`signoff-8`). It was built by `make signoff` from a clean clone (`route-7`),
-and the Vt repair stage, added after that run, was then run on its routed
-database (`route-7v`). The top is **not signed off**. It was built again
-from synthesis in the work tree (`mgt-route-3`, `mgt-signoff-4`) with the new
-power grid, the slew limit at the partitions' pins, the clock leaf moves and
-the Vt repair of `runs/top_supply_and_slew.rst`: setup and the IR drop now
-pass, and one port path misses hold by 16 ps at the slow corner, 18 pins are
-over the slew limit, and port-register skew and clock slew are over their
-limits. The ECO revision has not been started.
+`make signoff` has run from a clean clone of commit `a2af712` to its end
+(`runs/make_signoff.rst`; one stop of the build machine's session cut it in
+two, and the same command then continued it). The partition is **signed
+off**: `signoff run` gave SIGNOFF PASS on it in that run (`signoff-9`), with
+the same figures as before (`signoff-8`). The top is **not signed off**
+(`mgt-signoff-5`): setup, port-register skew, the IR drop, DRC and LVS pass,
+and three endpoints miss hold by up to 5.4 ps at the fast corner, 16 pins are
+over the slew limit, and 32 clock pins are over the clock slew limit. Flat
+timing (`flat-4`) misses setup by 43.9 ps into a partition. The ECO revision
+has not been started.
+
+The flow was changed after that run, from what it showed
+(`runs/top_repair_and_views.rst`): the partition's views are written at an
+input slew budget, the flow's SDC gives the input ports a hold margin, every
+other bank gap of a clock leaf gets a buffer, and the top's slew margin is
+20%. No top has been built through routing with these changes yet.
 
 Figures come from the runs named in each row, recorded in `runs/`. Both
 levels' runs used the RTL of commit `27407ba`, which is that of this commit.
-The partition's runs used its constraints of that commit. The top's runs
-`mgt-cts-9` to `mgt-signoff-4` and `flat-3` used the constraints and flow of
-commit `79b90d4`.
+The partition's and the top's runs `route-8`, `signoff-9`, `mgt-cts-10` to
+`mgt-signoff-5` and `flat-4` used the constraints and flow of commit
+`a2af712`, in the clean run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 909 ps, setup met at SS with 5% OCV in every mode | +6.4 ps at SS in `func`; +4.15 ns in `shift` | `signoff-8` |
-| hold, partition | met at SS and FF | +7.3 ps at FF, +11.2 ps at SS, both modes | `signoff-8` |
-| core clock, top (partition views) | 909 ps, setup met at SS with 5% OCV in every mode | +8.8 ps at SS in `func` | `mgt-signoff-4` |
-| hold, top | met at SS and FF | -16.0 ps at SS, -4.0 ps at TT, 0.0 ps at FF, on one port path (`lookup_group[9]` into pipe 0's skid buffer) | `mgt-signoff-4` |
-| flat timing, both levels | met | setup -22.0 ps at SS in `func` (TNS -38.2 ps, into partition 3's level mirror); hold -0.4 ps at SS in both modes (the same port path); fast corner met | `flat-3` |
+| core clock, partition | 909 ps, setup met at SS with 5% OCV in every mode | +6.4 ps at SS in `func`; +4.15 ns in `shift` | `signoff-8`, `signoff-9` |
+| hold, partition | met at SS and FF | +7.3 ps at FF, +11.2 ps at SS, both modes | `signoff-8`, `signoff-9` |
+| core clock, top (partition views) | 909 ps, setup met at SS with 5% OCV in every mode | +17.7 ps at SS in `func` | `mgt-signoff-5` |
+| hold, top | met at SS and FF | met at SS; -5.4 ps at FF (3 endpoints) and -0.7 ps at TT, on pipe 0's skid buffer registers from the lookup ports | `mgt-signoff-5` |
+| flat timing, both levels | met | setup -43.9 ps at SS in `func` (TNS -475.9 ps, into partition 3's level mirror); hold -3.7 ps at FF in both modes (the port path above); shift setup and SS hold met | `flat-4` |
 | lookups per 1,000 cycles | at least 4,000 | 4,000 | bench `+test=workload` |
 | two-pass lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `+test=workload` |
 | latency, one pass | at most 13 cycles | 13 | bench `+test=workload` |
 | latency, two passes | at most 14 cycles | 14 | bench `+test=workload` |
-| RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels (after the listed exclusions) | `signoff-8`, CI |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 100% and 100%, top 100% and 90% | `signoff-8`, `mgt-signoff-4` |
-| gate-level runs (synthesized and final netlists) | pass | pass at both levels | `signoff-8`, `mgt-signoff-4` |
-| equivalence and RTL proof | pass | pass at both levels | `signoff-8`, `mgt-signoff-4` |
+| RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels (after the listed exclusions) | `signoff-9`, CI |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 100% and 100%, top 100% and 90% | `signoff-9`, `mgt-signoff-5` |
+| gate-level runs (synthesized and final netlists) | pass | pass at both levels | `signoff-9`, `mgt-signoff-5` |
+| equivalence and RTL proof | pass | pass at both levels | `signoff-9`, `mgt-signoff-5` |
 | partition cells | 24,000 (estimate) | 20,941 logic cells synthesized, 26,359 placed with taps | `signoff-8` |
 | partition utilization | 46% at the routed database | 45.1% | `route-7v` (`make check-targets`) |
 | partition core and die | fixed at RTL freeze | core 133.7 x 183.6 um (24,538 um2), die 135.7 x 185.9 um (25,223 um2) | `signoff-8` |
-| top core and die | about 2.2:1 | die 581.1 x 263.0 um (2.21:1, 152,847 um2), core 151,906 um2 | `mgt-signoff-4` |
-| channels between partitions | at most 12 um | 11.90 um | `make check-targets` on `mgt-route-3` |
-| SLVT share | at most 35% of cells | partition 12.4%, top 11.3% | `make check-targets` on `route-7v`, `mgt-route-3` |
-| scan chains | at most about 600 flops, one clock each, pattern shifted through | 36 partition chains of 564 or 565 flops, 4 top chains of 569 or 570, one `link_clk` chain of 130; every chain passed | `make scan-shift` on `route-7v`, `mgt-route-3` |
-| port budgets (lookups, masks, fill, config) | 45%, 45%, 40%, 50% | in the SDC; the `sdc` check passed at both levels | `signoff-8`, `mgt-signoff-4` |
-| port-register skew | within 45 ps of the mean (5%) | partition 23.6 ps, top 60.2 ps (7 of 1,068 port registers over) | `signoff-8`, `mgt-signoff-4` |
-| signal slew | at most 320 ps (library) at every pin | partition: met; top: 18 pins over at SS, worst 351 ps | `signoff-8`, `mgt-signoff-4` |
-| clock slew | at most 60 ps at TT | partition: met; top: 246 ps, 32 of 2,408 clock pins over | `signoff-8`, `mgt-signoff-4` |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.24%; top 1.49% VDD, 1.22% VSS | `signoff-8`, `mgt-signoff-4` |
-| power (workload) | none | partition 46.2 mW; whole design 237.4 mW | `signoff-8`, `mgt-signoff-4` |
-| DRC | no class beyond a stock block's | partition: none judged (32,473 markers in 14 stock classes); top: none judged (287,640 markers in 18 stock classes, 319 of 1,593 windows) | `signoff-8`, `mgt-signoff-4` |
-| LVS (metal traced to pins) | clean | pass at both levels | `signoff-8`, `mgt-signoff-4` |
+| top core and die | about 2.2:1 | die 581.1 x 263.0 um (2.21:1, 152,847 um2), core 151,906 um2 | `mgt-signoff-5` |
+| channels between partitions | at most 12 um | 11.90 um | `make check-targets` on `mgt-route-4` |
+| SLVT share | at most 35% of cells | partition 12.4%, top 11.0% | `make check-targets` on `route-8`, `mgt-route-4` |
+| scan chains | at most about 600 flops, one clock each, pattern shifted through | 36 partition chains of 564 or 565 flops, 4 top chains of 569 or 570, one `link_clk` chain of 130; every chain passed | `make scan-shift` on `route-8`, `mgt-route-4` |
+| port budgets (lookups, masks, fill, config) | 45%, 45%, 40%, 50% | in the SDC; the `sdc` check passed at both levels | `signoff-9`, `mgt-signoff-5` |
+| port-register skew | within 45 ps of the mean (5%) | partition 23.6 ps, top 40.9 ps | `signoff-9`, `mgt-signoff-5` |
+| signal slew | at most 320 ps (library) at every pin | partition: met; top: 16 pins over at SS, worst 362 ps | `signoff-9`, `mgt-signoff-5` |
+| clock slew | at most 60 ps at TT | partition: met; top: 245 ps, 32 of 2,408 clock pins over | `signoff-9`, `mgt-signoff-5` |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.24%; top 1.49% VDD, 1.23% VSS | `signoff-9`, `mgt-signoff-5` |
+| power (workload) | none | partition 46.2 mW; whole design 237.4 mW | `signoff-9`, `mgt-signoff-5` |
+| DRC | no class beyond a stock block's | partition: none judged (32,473 markers in 14 stock classes); top: none judged (283,168 markers in 18 stock classes, 319 of 1,593 windows) | `signoff-9`, `mgt-signoff-5` |
+| LVS (metal traced to pins) | clean | pass at both levels | `signoff-9`, `mgt-signoff-5` |
 | ECO budgets (masks, fill) | 55%, 50% | not started | |
 
 ## Open items
 
-- **Top hold.** `mgt-signoff-4` misses hold by 16.0 ps at the slow corner on
-  one path, from the `lookup_group[9]` port through one buffer to pipe 0's
-  skid buffer register `spare[21]`, whose clock arrives late against the
-  mean. The buffer is already at the highest threshold voltage, so the Vt
-  repair cannot slow it.
-- **Top clock slew and port-register skew.** Moving the tree's leaf buffers
-  into the gap between banks that holds most of their registers halved the
-  pins over the clock slew limit (59 to 32) and the port registers over the
-  skew limit fell from 75 to 7 (60.2 ps against 45). The rest lies on the
-  config decoder's gated leaves, whose registers are spread over several
-  gaps, so that one leaf net reaches from x = 243 to 348 um with 1,070 um of
-  wire and 246 ps of slew at TT. Splitting such a leaf into one buffer for
-  each gap has not been tried.
-- **Top slew.** 18 pins are over 320 ps at the slow corner (worst 351 ps).
-- **Flat timing.** `flat-3` misses setup by 22.0 ps at SS into partition 3's
-  level mirror, where timing with the views gives +8.8 ps, and hold by
-  0.4 ps on the port path above. The difference lies in the partition's
-  input hold buffer, whose delay at the slews of the broadcast nets the view
-  approximates.
+- **Top hold.** `mgt-signoff-5` misses hold by up to 5.4 ps at the fast
+  corner on three paths from the lookup ports into pipe 0's skid buffer
+  registers, whose clock arrives late behind their clock gate. The flow
+  timed these paths against another reference register than sign-off: with
+  slow and fast in one session, the register nearest the mean at both was
+  clocked 22 ps later at the slow corner than sign-off's on `mgt-route-3`.
+  The flow's SDC now gives the core inputs a 25 ps hold margin.
+- **Top clock slew.** 32 clock pins are over 60 ps at TT, on the config
+  decoder's gated leaves, where single registers stand in another bank gap
+  than their leaf buffer (`row_data[9]`: 103 um, 245 ps). The tree step now
+  gives every such gap a buffer. Port-register skew passes (40.9 ps).
+- **Top slew.** 16 pins are over 320 ps at the slow corner (worst 362 ps),
+  most behind `OR4x1` drivers that the Vt repair cannot speed up. The top's
+  repair margin is now 20%.
+- **Flat timing.** `flat-4` misses setup by 43.9 ps into partition 3's level
+  mirror through the partition's input hold buffer. The views gave each
+  input one setup and one hold value at no input slew, where that buffer is
+  fastest: at `level_values[9]` setup grows from 7 to 103 ps between no slew
+  and 300 ps. The views now take setup at a 200 ps budget and hold at no
+  slew, and limit every partition input to 200 ps.
 - **Repair after routing.** The Vt repair, in the route stage, repairs slew,
   setup and hold by threshold voltage and moves no wire. The repair with new
-  cells, `make LEVEL-repair`, spent an hour on the detailed router's first
-  pass over the top, and no stage runs it.
-- **Partition routing time.** The partition's detailed routing took 1 h 51 min
-  in `route-7` (review row 30).
+  cells (`make LEVEL-repair`) works on the routed top, but the detailed
+  router's incremental mode still passes over the whole die: 43 minutes for
+  its first pass on 8 nets, with 238 violations left for later passes. No
+  stage runs it.
+- **Unproven flow changes.** The four changes above were made after the
+  clean run, and no top has yet been routed with them. A rebuild of the top
+  was started in the work tree.
+- **Partition routing time.** The partition's detailed routing took 1 h 32 min
+  in `route-8` and 1 h 51 min in `route-7` (review row 30).
 - **Sign-off records.** `runs/signoff.csv` holds the partition's figures of
   `signoff-7` with the slack renewed, and the top's figures of
-  `mgt-signoff-2` with the slack and area renewed from `mgt-signoff-4`.
+  `mgt-signoff-2` with the slack and area renewed from `mgt-signoff-5`.
 - **ECO.** The ECO revision (mask and fill budgets of 55% and 50%, fill pins
   120 um east) has not been started.
 - Two control mutants of the bank arbiter survive. They change only the
@@ -110,6 +122,8 @@ commit `79b90d4`.
 - The flat timing run takes the mean clock arrival over every register of
   both levels as the port budgets' reference, where `signoff` takes the top's
   registers alone.
+- The 5.4 ps by which a slow-corner session of the flow read the worst port
+  path's hold better than sign-off, on the same routed top, was not traced.
 
 ## Building and testing
 
@@ -131,7 +145,7 @@ unconnected supplies), holds the placed partition to the floorplan and scan
 targets, shows that check failing on a bad floorplan, and runs
 `signoff run --early` on the placed partition and the synthesized top. It
 also runs the four-state reset check (`make xcheck`) and shows it failing on
-a design with an unreset output. On this machine the last three rehearsals took 21, 21 and 16 minutes, the last two beside other flow runs.
+a design with an unreset output. On this machine the last rehearsals took 18 to 24 minutes, beside flow runs.
 
 The whole sign-off is
 
@@ -145,14 +159,11 @@ checks: the scan shift simulation, the four-state reset check, the flat
 timing run and the targets that `signoff` does not measure, each with the
 case that shows it failing. The partition's sign-off runs beside the top's
 flow, the top's beside the project's checks, and flat timing last, each step with its log in
-`build/signoff_steps/`. In a clean clone the partition took 2 h 36 min to its
-views, most of it in detailed routing, and its sign-off 16 minutes. The run
-has not yet finished whole from one clean clone: in the clean run the top
-stopped at global route (`runs/make_signoff.rst`). The top's steps were since
-run one by one in the work tree with the flow of commit `79b90d4`: placement
-took 28 min, the tree 4 min, global route 38 min, detailed routing 1 h 40 min
-beside other runs, the top's sign-off 46 min, flat timing 19 min, and every
-other check a few minutes (`runs/top_supply_and_slew.rst`).
+`build/signoff_steps/`. In the clean run of `runs/make_signoff.rst` the
+partition took 2 h 10 min to its views (detailed routing 1 h 32 min) and its
+sign-off 11 min; the top took 2 h 20 min from synthesis to GDS (detailed
+routing 1 h 17 min), its sign-off 36 min beside the other checks, and flat
+timing 12 min.
 
 | command | does |
 |---|---|
@@ -160,7 +171,7 @@ other check a few minutes (`runs/top_supply_and_slew.rst`).
 | `make LEVEL-STAGE` | one stage of a level (`resolver_partition` or `mgt`; `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`) |
 | `make resolver_partition-views` | the partition's LEF and Liberty views for the top, one corner a session, from its final database |
 | `make LEVEL-vt-repair` | on the routed database, swaps the drivers of nets over the slew limit to SLVT and, where the level sets margins, repairs setup and hold by threshold voltage; the route stage also runs it |
-| `make LEVEL-repair` | repair with new cells on the routed database, with incremental global and detailed routing (not used by any stage) |
+| `make LEVEL-repair` | repairs slew and hold with new cells on the routed database at the slow corner, then routes the touched nets (not used by any stage) |
 | `make scan-shift` | shifts a pattern through every scan chain of both levels |
 | `make flat-timing` | times both levels flat in `sta` with their netlists and parasitics |
 | `make check-targets` | SLVT share, partition utilization and channel widths on the final databases |
