@@ -179,7 +179,7 @@ each partition. The drop up to the bumps is yours to budget.
 For power analysis the SRAMs draw 86 mW at full rate (estimate), which is
 3.5 mW for each of the 20 reachability copies and 2 mW for each of the eight
 group table banks. With the activity of the testbench's workload run, the
-routed block draws 237.4 mW in all (sign-off run ``mgt-signoff-4``), an
+routed block draws 237.4 mW in all (sign-off run ``mgt-signoff-5``), an
 estimate because of the SRAM models.
 
 Hand-off views
@@ -212,11 +212,18 @@ The SRAM models have one typical corner only. Every timing figure through an
 SRAM, and every figure in the Liberty model that depends on one, is therefore
 an estimate.
 
-The Liberty models carry no transition limit on their pins, and their timing
-is characterized only up to the library's limit. Keep the slew at each input
-within 320 ps, as the top's constraints do at every partition pin.
+Each input of a Liberty model has one setup and one hold value. Setup is
+taken at an input slew of 200 ps and hold at no slew, which bounds both for
+any slew up to 200 ps, and every data input carries a 200 ps transition
+limit. Keep the slew at each input within it, as the top does at every
+partition pin. Views written before this rule (from ``mgt-route-3``) took
+both values at no slew. For the partition's inputs that read setup up to
+96 ps too well at 300 ps of slew.
 
 Status
 ------
 
-Sign-off has not been run yet on either revision, and no view is signed off.
+In the base revision the partition is signed off and the top is not: its
+last sign-off run (``mgt-signoff-5``) misses hold by 5.4 ps at the fast
+corner, the slew limit on 16 pins and the clock slew limit on 32 clock pins.
+No view of the top is signed off. The ECO revision has not been started.

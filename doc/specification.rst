@@ -955,10 +955,18 @@ within 3 ps of hold goes one threshold voltage up where its own setup slack
 stays above 20 ps, in each mode with the scan enable held as sign-off holds
 it.
 
-Every pin of the top, the partitions' pins included, is held to the
-library's slew limit of 320 ps by its constraints. The partition's Liberty
-view carries no limit of its own, and a broadcast net that reached a far
-partition pin at over 1 ns passed unseen.
+Every pin of the top is held to the library's slew limit of 320 ps by its
+constraints, and every data pin of a partition to 200 ps by the partition's
+Liberty view. The view gives each input one setup and one hold value, and the
+hold buffers behind the partition's inputs make both depend on the input
+slew: setup is taken at 200 ps and hold at no slew, which bounds both within
+the limit.
+
+The flow times slow and fast in one session, so the port budgets there count
+from the register nearest the mean clock arrival at both corners, while
+sign-off, with one corner a run, takes the register nearest that corner's
+mean. The flow therefore starts the core inputs' earliest data 25 ps before
+the reference, and sign-off keeps it at the reference.
 
 Power and IR drop
 -----------------
