@@ -291,7 +291,8 @@ lookup port into pipe 0's skid buffer registers, whose clock arrives late
 behind their clock gate, and which the flow times against another reference
 register than sign-off (``top_repair_and_views.rst``). The record was renewed
 from this run with ``signoff run signoff/mgt.toml --only slack,placement,size
---record``.
+--record``. ``mgt_routed.png`` now shows this database (``make mgt-picture``
+in the clean clone).
 
 Flat timing (``flat-4``)
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -240,7 +240,8 @@ setup from -66.0 ps to +5.6 ps on its own extraction:
 
 DRC judged none (287,640 markers in 18 classes that stock blocks break too,
 on 319 of 1,593 windows), LVS passed, every scan chain shifted and the
-channels stayed at 11.90 um. ``mgt_routed.png`` shows this database.
+channels stayed at 11.90 um. ``mgt_routed.png`` showed this database until
+the clean run of ``make_signoff.rst`` replaced it.
 
 .. code-block:: text
 
