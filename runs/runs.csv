@@ -72,3 +72,6 @@ mgt-grt-11,mgt,global route,-47.9,-346.0,-1.5,0,,,,make signoff; 29 min after th
 mgt-route-4,mgt,detailed route,12.2,0.0,,0,0,,16368,make signoff; detailed routing 1 h 17 min; Vt repair 14 of 21 slew drivers (7 with no faster twin) and 178 cells for setup and 339 slowed for hold; SLVT 11.0%; widest channel 11.90 um; every scan chain shifted; make_signoff.rst
 mgt-signoff-5,mgt,sign-off,17.7,0.0,-5.4,,0,2340.6,16368,SIGNOFF FAIL: hold -5.4 ps at FF and -0.7 ps at TT on pipe 0's skid registers from lookup ports (SS met); 16 slew pins (worst 0.362 ns); clock slew 245 ps at TT (32 pins); port skew 40.9 ps (passed); IR 1.49% VDD and 1.23% VSS; DRC none judged (283168 markers in 18 stock classes); LVS pass; 237.4 mW; record renewed; make_signoff.rst
 flat-4,mgt,flat timing,-43.9,-475.9,-3.7,,,,,make flat-timing in make signoff on mgt-route-4 and route-8; func slow setup into partition 3's level mirror through its input hold buffer; hold -3.7 ps at FF in both modes on the lookup_hash[5] port path; make_signoff.rst
+mgt-cts-11,mgt,clock tree,0.0,0.0,,,,,,work tree at 6a9bf60 (views at a 200 ps input slew, input hold margin, every other bank gap buffered, 20% slew margin); 12 leaf buffers moved and 19 added; no register left alone; top_repair_and_views.rst
+mgt-grt-12,mgt,global route,-134.9,-725.5,-30.0,0,,,,45 min; 1547 buffers in 1090 nets for slew; setup -25 ps after timing repair and -135 ps after the last slew repair; hold stuck on a lookup port into a skid register (RSZ-0064); detailed routing started and stopped; top_repair_and_views.rst
+mgt-grt-13,mgt,global route,,,,0,,,,the hook with delay cells and a setup repair after the last slew repair on mgt-cts-11; stopped with STA-0116 after 43 min: with two corners loaded the delay cell name matched one lib cell a corner; fixed; top_repair_and_views.rst

@@ -134,11 +134,69 @@ setup on one partition pin, +10.2 ps on the level path above, and 138
 partition pins over the new limit (beside the 18 pins over 320 ps), which a
 top built against these views repairs from placement on.
 
+Top rebuilt with the new views (``mgt-cts-11``, ``mgt-grt-12``)
+--------------------------------------------------------------
+
+After the clean run (``make_signoff.rst``) the top was built again from
+synthesis in the work tree with the flow of commit ``6a9bf60``: the new views,
+the input hold margin, a buffer for every other bank gap and a 20% slew
+margin. The tree step left no register alone in another gap:
+
+.. code-block:: text
+
+   Clock leaves: 12 buffers moved, 19 added, 0 registers left in another gap than their leaf buffer
+
+Global route had no overflow, but took 45 minutes and left far more than the
+clean run at the same step (``mgt-grt-11``: -47.9 ps and -1.5 ps):
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 1547 buffers in 1090 nets.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   tns max -725.50
+   wns max -134.90
+   worst slack min -29.95
+
+Setup repair had taken the worst path from -230 ps to -25 ps; the slew
+repair after it, whose 58 buffers hold the partitions' inputs to 200 ps less
+the 20% margin, took it to -135 ps. The worst path is a level broadcast from
+``u_quantizer.level_values[21]`` to partition 0, through six buffers over
+about 500 ps. The hold miss is again a lookup port into a skid buffer
+register, whose clock arrives 148 ps after the reference:
+
+.. code-block:: text
+
+   628.4  628.4   clock network delay (propagated)
+   -25.0  603.4 v input external delay
+   ...
+          774.4 v g_pipe[3].u_ingress.spare[16]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+   776.8  776.8   clock network delay (propagated)
+   ...
+          -13.2   slack (VIOLATED)
+
+``repair_timing`` inserted no buffer there, as on the routed top. Detailed
+routing had started and was stopped, since the timing was far from met.
+
+Two changes followed: the global route hook now puts delay cells in front of
+the hold misses that ``repair_timing`` leaves (the same procedure as the
+routed repair, ``flow/scripts/hold_delay.tcl``), and repairs setup once more
+after the last slew repair. Their first run (``mgt-grt-13``) stopped after
+43 minutes, when the delay cell was looked up:
+
+.. code-block:: text
+
+   [ERROR STA-0116] -buffer_cell must be a single lib cell.
+
+With slow and fast loaded, the name matches one cell in each corner's
+library, where the routed repair, at one corner, had found one. The
+procedure now takes the first.
+
 Not done
 --------
 
-* No top has been placed, routed or signed off with the input margin or the
-  new views. A rebuild from synthesis was started in the work tree.
+* No top has been routed or signed off with the input margin or the new
+  views.
 * The fast and typical views were written the same way but not compared
   with flat timing.
 * The cause of the 5.4 ps between the slow-corner session and sign-off was

@@ -13,9 +13,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-# Repair setup and hold on the global routes
+# Repair setup and hold on the global routes, with delay cells where the hold repair stops
 estimate_parasitics -global_routing
 repair_timing_helper
+source [file join [file dirname [info script]] .. scripts hold_delay.tcl]
+delay_hold_misses $::env(HOLD_SLACK_MARGIN) $::env(ECO_DELAY_CELL) hold_delay
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

@@ -68,26 +68,8 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Delay each endpoint that the hold repair left
-# repair_timing left the top's port path into a gated skid register unrepaired (RSZ-0064), so a delay
-# cell goes in front of the register's pin, again until the margin is met, at most three times.
-set delay_cell [get_lib_cells $::env(ECO_DELAY_CELL)]
-set delays 0
-foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 100 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  set pin_name [get_full_name $pin]
-  for {set round 0} {$round < 3} {incr round} {
-    set slack [get_property [find_timing_paths -path_delay min -to $pin] slack]
-    if {$slack >= $::env(ECO_HOLD_MARGIN)} {
-      break
-    }
-    incr delays
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-      -buffer_name eco_hold_delay_$delays -net_name eco_hold_net_$delays
-    puts "Repair: delay cell $delays before $pin_name at [format %.1f $slack] ps of hold slack"
-  }
-  set slack [get_property [find_timing_paths -path_delay min -to $pin] slack]
-  puts "Repair: $pin_name ends at [format %.1f $slack] ps of hold slack"
-}
+source [file join [file dirname [info script]] hold_delay.tcl]
+delay_hold_misses $::env(ECO_HOLD_MARGIN) $::env(ECO_DELAY_CELL) eco_hold_delay
 
 # Legalize the new and resized cells around the others
 set locked {}

@@ -8,6 +8,14 @@ repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
 
+# Repair the setup that the slew repair's buffers and routes broke
+# With the partitions' inputs held to 200 ps, it took the top from -25 ps to -135 ps.
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
+
 # Report what is left
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
