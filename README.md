@@ -31,8 +31,11 @@ has not been started.
 The flow was changed after that run, from what it showed
 (`runs/top_repair_and_views.rst`): the partition's views are written at an
 input slew budget, the flow's SDC gives the input ports a hold margin, every
-other bank gap of a clock leaf gets a buffer, and the top's slew margin is
-20%. No top has been built through routing with these changes yet.
+other bank gap of a clock leaf gets a buffer, the top's slew margin is 20%,
+and the global route hook adds delay cells where hold repair stops and
+repairs setup after its last slew repair. No top has been routed with these
+changes. The top rebuilt with the first four reached global route at
+-134.9 ps of setup and -30.0 ps of hold (`mgt-grt-12`), so it was not routed.
 
 Figures come from the runs named in each row, recorded in `runs/`. Both
 levels' runs used the RTL of commit `27407ba`, which is that of this commit.
@@ -100,9 +103,10 @@ The partition's and the top's runs `route-8`, `signoff-9`, `mgt-cts-10` to
   router's incremental mode still passes over the whole die: 43 minutes for
   its first pass on 8 nets, with 238 violations left for later passes. No
   stage runs it.
-- **Unproven flow changes.** The four changes above were made after the
-  clean run, and no top has yet been routed with them. A rebuild of the top
-  was started in the work tree.
+- **Unproven flow changes.** The changes above were made after the clean
+  run, and no top has yet been routed with them. With the views' 200 ps
+  budget, the level broadcasts into the far partitions are the worst setup
+  paths of the rebuilt top at global route (`mgt-grt-12`).
 - **Partition routing time.** The partition's detailed routing took 1 h 32 min
   in `route-8` and 1 h 51 min in `route-7` (review row 30).
 - **Sign-off records.** `runs/signoff.csv` holds the partition's figures of
