@@ -75,3 +75,4 @@ flat-4,mgt,flat timing,-43.9,-475.9,-3.7,,,,,make flat-timing in make signoff on
 mgt-cts-11,mgt,clock tree,0.0,0.0,,,,,,work tree at 6a9bf60 (views at a 200 ps input slew, input hold margin, every other bank gap buffered, 20% slew margin); 12 leaf buffers moved and 19 added; no register left alone; top_repair_and_views.rst
 mgt-grt-12,mgt,global route,-134.9,-725.5,-30.0,0,,,,45 min; 1547 buffers in 1090 nets for slew; setup -25 ps after timing repair and -135 ps after the last slew repair; hold stuck on a lookup port into a skid register (RSZ-0064); detailed routing started and stopped; top_repair_and_views.rst
 mgt-grt-13,mgt,global route,,,,0,,,,the hook with delay cells and a setup repair after the last slew repair on mgt-cts-11; stopped with STA-0116 after 43 min: with two corners loaded the delay cell name matched one lib cell a corner; fixed; top_repair_and_views.rst
+mgt-grt-14,mgt,global route,,,,0,,,,the hook of mgt-grt-13 with the lib cell fixed; 3 delay cells took spare[16] from -30.0 to +17.5 ps; then a crash (signal 11) reading a path found before the edit; fixed; on mgt-grt-12's database the fixed procedure added 32 cells at 27 endpoints (hold +10.0 ps estimated); top_repair_and_views.rst

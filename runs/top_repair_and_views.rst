@@ -190,7 +190,22 @@ after the last slew repair. Their first run (``mgt-grt-13``) stopped after
 
 With slow and fast loaded, the name matches one cell in each corner's
 library, where the routed repair, at one corner, had found one. The
-procedure now takes the first.
+procedure now takes the first. The next run (``mgt-grt-14``) put three delay
+cells before ``spare[16]``, which took it from -30.0 ps to +17.5 ps, and then
+crashed (signal 11 in ``sta::Path::vertex``) on the next endpoint: the paths
+had been found before the first edit, which freed them. The procedure now
+lists the endpoint pins first. Run alone on the database of ``mgt-grt-12``
+(after a detailed placement, which the hook has always done by then), it put
+32 cells before 27 endpoints and left hold at +10.0 ps on the global route
+estimates:
+
+.. code-block:: text
+
+   Hold delay: g_pipe[1].u_mask.mask_links[25]$_DFF_P_/D ends at 23.7 ps
+   Hold delay: 32 cells added
+   worst slack min 10.01
+
+The global route stage has not been run again with it.
 
 Not done
 --------

@@ -8,8 +8,13 @@ proc delay_hold_misses {margin cell_name prefix} {
   # Take the cell of the first corner's library, since insert_buffer wants one
   set cell [lindex [get_lib_cells $cell_name] 0]
   set delays 0
+
+  # List the endpoints before any edit, since an edit frees the timer's paths
+  set pins {}
   foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
+    lappend pins [get_property $path endpoint]
+  }
+  foreach pin $pins {
     set pin_name [get_full_name $pin]
     for {set round 0} {$round < 3} {incr round} {
       set slack [get_property [find_timing_paths -path_delay min -to $pin] slack]
