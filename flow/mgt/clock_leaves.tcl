@@ -61,7 +61,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|ICG)} [[[$iterm getInst] getMaster] getName]]} {
       lappend registers [$iterm getInst]
     }
   }
@@ -138,7 +138,8 @@ puts "Clock leaves: $moved buffers moved, $split added, $stranded registers left
 # A register farther than CLOCK_LEAF_REACH from its leaf buffer gets a buffer of its own beside it,
 # one for the far registers west of the leaf buffer and one for those east of it. The tree builder's
 # clusters and the gap split above leave a few registers that far, and their clock slew at TT
-# was twice the limit.
+# was twice the limit. A clock gate's own CLK pin is such a sink too: in mgt-cts-13 three gates, left
+# out of this bound, had up to 247.5 ps at TT.
 set reach [expr {round($::env(CLOCK_LEAF_REACH) * $dbu)}]
 set reached 0
 set farthest 0
@@ -151,7 +152,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|ICG)} [[[$iterm getInst] getMaster] getName]]} {
       lappend registers [$iterm getInst]
     }
   }

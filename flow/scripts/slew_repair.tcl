@@ -39,9 +39,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend larger_masters $inst $larger
   }
 }
-# Swap inside an incremental route and legalize, since a stronger cell is wider: a swap on the
-# finished global routes left the parasitics inconsistent, and the next repair_timing stopped with
-# EST-0104.
+# Swap inside an incremental route and legalize, since a stronger cell is wider.
 global_route -start_incremental
 set sized 0
 foreach {inst larger} $larger_masters {
@@ -54,6 +52,11 @@ puts "Slew repair: $sized SLVT drivers above $::env(UPSIZE_SLEW) ps sized up"
 
 # Repair the setup that the slew repair's buffers and routes broke
 # With the partitions' inputs held to 200 ps, it took the top from -25 ps to -135 ps.
+# The parasitics estimate above registered the database callbacks, so each swap since has left its
+# nets on the estimator's list of stale parasitics. Estimation from the global routes keeps that list,
+# and repair_timing refuses to start on a list that is not empty (EST-0104, in mgt-grt-16 and 17).
+# Estimation from placement empties it; the global routes' parasitics then replace its values.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_timing_helper -setup
 global_route -start_incremental
