@@ -124,6 +124,28 @@ vt_repair = $(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/vt_repair.t
 	$(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/vt_repair.tcl RUN_LOG_NAME_STEM=5_4_vt_swap \
 		VT_STEP=swap VT_SOURCE=5_route.odb VT_TARGET=5_route.odb
 
+# Repair with new cells on the routed database, at the slow corner alone, written in its place
+# Where the router stops with DRT-1231 on a pin without an access point, the pin's net is routed
+# again too in the next try, up to four tries. It is expanded inside the level stages, so its shell
+# variables carry four dollar signs.
+route_repair = $(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_repair_extract \
+		ECO_STEP=extract ECO_SOURCE=5_route.odb; \
+	rm -f $(call results,$(1))/5_5_repair.unroute; \
+	for try in 1 2 3 4; do \
+		if $(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_repair \
+			ECO_STEP=repair ECO_SOURCE=5_route.odb ECO_TARGET=5_route.odb CORNERS=slow; then break; fi; \
+		pins=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(call logs,$(1))/5_5_repair.log); \
+		if [ -z "$$$$pins" ] || [ $$$$try -eq 4 ]; then echo "route repair: try $$$$try failed"; exit 1; fi; \
+		echo "route repair: try $$$$try stopped on pins without an access point: $$$$pins"; \
+		echo "$$$$pins" >> $(call results,$(1))/5_5_repair.unroute; \
+	done
+
+# Levels whose route stage ends with that repair
+# In the partition's route-10, one select net of 48 loads (an INVx8 SLVT driver over 27 by 57 um) came
+# out of detailed routing with 20 pins up to 365 ps against the 320 ps limit, which met on the global
+# routes; the threshold voltage swap cannot speed up an SLVT driver. Its detailed route takes minutes.
+ROUTE_REPAIR_LEVELS := resolver_partition
+
 clock_slew = $(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=4_2_clock_slew \
 		CORNERS=typ CLOCK_SLEW_SOURCE=4_cts.odb
 
@@ -172,22 +194,20 @@ $(call results,$(1))/5_1_grt.odb: $(call missing,$(call results,$(1))/4_cts.odb)
 $(1)-route: $(call results,$(1))/5_1_grt.odb
 	$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call vt_repair,$(1))
+	$(if $(filter $(1),$(ROUTE_REPAIR_LEVELS)),$(call route_repair,$(1)))
 
 $(call results,$(1))/5_route.odb: $(call missing,$(call results,$(1))/5_1_grt.odb)
 	$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call vt_repair,$(1))
+	$(if $(filter $(1),$(ROUTE_REPAIR_LEVELS)),$(call route_repair,$(1)))
 
 # Slew repair by threshold voltage on the routed database, written in its place
 $(1)-vt-repair: $(call results,$(1))/5_route.odb
 	$(call vt_repair,$(1))
 
-# Repair with new cells on the routed database, at the slow corner alone, written in its place
-# Its detailed routing passes over the whole top three times, as long as a first routing, so no stage runs it.
+# The same repair as a stage of its own, for a level that its route stage does not repair
 $(1)-repair: $(call results,$(1))/5_route.odb
-	$(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_repair_extract \
-		ECO_STEP=extract ECO_SOURCE=5_route.odb
-	$(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_repair \
-		ECO_STEP=repair ECO_SOURCE=5_route.odb ECO_TARGET=5_route.odb CORNERS=slow
+	$(call route_repair,$(1))
 
 $(1)-finish: $(call results,$(1))/5_route.odb
 	$(call flow,$(1)) do-finish

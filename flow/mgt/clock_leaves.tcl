@@ -139,7 +139,9 @@ puts "Clock leaves: $moved buffers moved, $split added, $stranded registers left
 # one for the far registers west of the leaf buffer and one for those east of it. The tree builder's
 # clusters and the gap split above leave a few registers that far, and their clock slew at TT
 # was twice the limit. A clock gate's own CLK pin is such a sink too: in mgt-cts-13 three gates, left
-# out of this bound, had up to 247.5 ps at TT.
+# out of this bound, had up to 247.5 ps at TT. So is every other cell on the net: in mgt-cts-14 the
+# header register of the config decoder, 23 um from its leaf buffer, had 75.8 ps at TT, since the
+# same net ran 132 um east to a wire-length buffer of the tree and 55 um west to a balancing load.
 set reach [expr {round($::env(CLOCK_LEAF_REACH) * $dbu)}]
 set reached 0
 set farthest 0
@@ -152,8 +154,8 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend registers [$iterm getInst]
+    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "CORE"} {
+      lappend registers $iterm
     }
   }
   if {$driver eq "" || [llength $registers] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
@@ -167,25 +169,24 @@ foreach net [$block getNets] {
   }
   lassign [$driver getLocation] driver_x driver_y
   set far [dict create]
-  foreach register $registers {
-    lassign [$register getLocation] x y
+  foreach sink $registers {
+    lassign [[$sink getInst] getLocation] x y
     set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
     if {$distance > $reach && $input ne ""} {
-      dict lappend far [expr {$x < $driver_x ? "west" : "east"}] $register
+      dict lappend far [expr {$x < $driver_x ? "west" : "east"}] $sink
     } else {
       set farthest [expr {max($farthest, $distance)}]
     }
   }
-  dict for {side members} $far {
-    set loads [lmap register $members {$register findITerm CLK}]
+  dict for {side loads} $far {
     foreach load $loads {
       $load disconnect
     }
-    lassign [centre [lmap register $members {$register getLocation}]] x y
+    lassign [centre [lmap load $loads {[$load getInst] getLocation}]] x y
     add_buffer $input $loads [$driver getName]_$side [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    puts "Clock leaves: [$driver getName]_$side for [llength $members] registers beyond $::env(CLOCK_LEAF_REACH) um"
+    puts "Clock leaves: [$driver getName]_$side for [llength $loads] sinks beyond $::env(CLOCK_LEAF_REACH) um"
     incr reached
   }
 }
-puts [format "Clock leaves: %d buffers added for reach, farthest register left %.1f um from its leaf buffer" \
+puts [format "Clock leaves: %d buffers added for reach, farthest sink left %.1f um from its leaf buffer" \
   $reached [expr {$farthest / double($dbu)}]]

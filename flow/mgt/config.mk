@@ -124,6 +124,8 @@ export VT_HOLD_MARGIN = 3
 export ECO_SLEW_MARGIN = 0
 export ECO_HOLD_MARGIN = 5
 export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
+# Cells within this distance of a new or changed cell, in um, have their nets routed again too
+export ECO_NEIGHBOUR_REACH = 0.5
 
 # Global route
 # The hook balances the partitions against the top's tree on the global routes before it

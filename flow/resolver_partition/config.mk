@@ -80,6 +80,8 @@ export SLEW_MARGIN = 10
 export ECO_SLEW_MARGIN = 0
 export ECO_HOLD_MARGIN = 0
 export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
+# Cells within this distance of a new or changed cell, in um, have their nets routed again too
+export ECO_NEIGHBOUR_REACH = 0.5
 
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl

@@ -96,6 +96,7 @@ check_placement -verbose
 set touched [dict create]
 set added 0
 set changed 0
+set changed_names {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
@@ -105,6 +106,7 @@ foreach inst [$block getInsts] {
   } else {
     incr changed
   }
+  lappend changed_names $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -112,6 +114,78 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Unroute the nets of the cells beside each new, moved or resized cell too
+# A new buffer beside a register took the access point of the register's scan enable pin, whose net
+# kept its wires, and the router stopped with DRT-1231 on that pin (partition, route-10).
+set reach [expr {round($::env(ECO_NEIGHBOUR_REACH) * [$block getDbUnitsPerMicron])}]
+set bucket_size [expr {10 * [$block getDbUnitsPerMicron]}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bucket_size}]} {$bx <= [$box xMax] / $bucket_size} {incr bx} {
+    for {set by [expr {[$box yMin] / $bucket_size}]} {$by <= [$box yMax] / $bucket_size} {incr by} {
+      dict lappend buckets "$bx,$by" $inst
+    }
+  }
+}
+set neighbours [dict create]
+foreach name $changed_names {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bucket_size}]} {$bx <= $x1 / $bucket_size} {incr bx} {
+    for {set by [expr {$y0 / $bucket_size}]} {$by <= $y1 / $bucket_size} {incr by} {
+      if {![dict exists $buckets "$bx,$by"]} {
+        continue
+      }
+      foreach other [dict get $buckets "$bx,$by"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+          continue
+        }
+        if {[[$other getMaster] getType] ne "CORE"} {
+          continue
+        }
+        dict set neighbours [$other getName] 1
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+}
+# Unroute the nets of the pins that an earlier try of this session left without an access point
+# The router stopped with DRT-1231 on a register's scan enable pin that no new cell stood beside;
+# the make target lists such pins from the log and runs this session again.
+set unroute_file $::env(RESULTS_DIR)/5_5_repair.unroute
+if {[file exists $unroute_file]} {
+  set file [open $unroute_file]
+  set pin_names [split [string trim [read $file]] "\n"]
+  close $file
+  foreach pin_name $pin_names {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no instance for the pin $pin_name in $unroute_file"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "no net on the pin $pin_name in $unroute_file"
+    }
+    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+  }
+  puts "Repair: [llength $pin_names] pins without an access point in an earlier try, their nets routed again"
+}
+puts "Repair: [dict size $neighbours] cells within $::env(ECO_NEIGHBOUR_REACH) um of them, [dict size $touched] nets to route again in all"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
