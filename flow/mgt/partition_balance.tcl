@@ -33,8 +33,36 @@ set chain_end ""
 for {set stage 0} {[$block findInst partition_delay_$stage] ne "NULL"} {incr stage} {
   set chain_end [$block findInst partition_delay_$stage]
 }
-if {$chain_end eq ""} {
-  error "no delay stage ahead of the top's tree"
+# The tree's stage may have needed none (mgt-cts-15: the top's registers 10 ps before the partitions'),
+# and then the roots of the top's tree hang on the clock port's net beside the partitions' feed buffers.
+set port [$block findBTerm $::env(PARTITION_CLOCK_PIN)]
+if {$port eq "NULL"} {
+  error "no clock port $::env(PARTITION_CLOCK_PIN)"
+}
+set port_net [$port getNet]
+# The cells between the port and the partitions' pins: feed buffers, delay stages and wire buffers
+set feeds [dict create]
+foreach iterm $partition_pins {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne $port_net} {incr depth} {
+    set feed [driver_of $net]
+    dict set feeds [$feed getName] 1
+    set net ""
+    foreach input [$feed getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set net [$input getNet]
+      }
+    }
+    if {$net eq ""} {
+      error "the clock path of [[$iterm getInst] getName] ends at [$feed getName] before the port"
+    }
+  }
+}
+set roots {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && ![dict exists $feeds [[$iterm getInst] getName]]} {
+    lappend roots "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
 }
 
 # Delay whichever side is early until the two see the edge within half a stage
@@ -66,6 +94,17 @@ for {set round 0} {$round < 8} {incr round} {
       lassign [$buffer getLocation] placed_x placed_y
       puts [format "Partition balance: %s at (%.1f, %.1f) um" [$buffer getName] [expr {$placed_x / double($dbu)}] [expr {$placed_y / double($dbu)}]]
     }
+  } elseif {$chain_end eq ""} {
+    if {[llength $roots] == 0} {
+      error "no root of the top's tree on [$port_net getName]"
+    }
+    set first [$block findInst [lindex [split [lindex $roots 0] /] 0]]
+    set location [$first getLocation]
+    set location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    insert_buffer -buffer_cell $::env(CLOCK_BUFFER) -net [$port_net getName] -load_pins $roots -location $location \
+      -buffer_name partition_balance_$round -net_name partition_balance_${round}_net
+    set chain_end [$block findInst partition_balance_$round]
+    puts "Partition balance: [$chain_end getName] ahead of the top's tree, on the clock port's net"
   } else {
     set output [[$chain_end findITerm Y] getNet]
     set load ""
