@@ -151,14 +151,21 @@ foreach net [$block getNets] {
   }
   set driver ""
   set registers {}
+  set leaf 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "CORE"} {
       lappend registers $iterm
+      if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 1
+      }
     }
   }
-  if {$driver eq "" || [llength $registers] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+  # Only a leaf net, one with a register or clock gate on it, is bounded. The trunk's nets run long
+  # between their wire buffers by design: bounded too in mgt-cts-15, they took the top's registers
+  # from 617 to 765 ps of insertion on the global routes.
+  if {$driver eq "" || !$leaf || ![string match BUF* [[$driver getMaster] getName]]} {
     continue
   }
   set input ""

@@ -63,6 +63,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
 
+# Repair the hold that the setup repair and the slew buffers broke
+# In mgt-grt-20 hold was met after its repair above, and -38.5 ps at the end of this script.
+estimate_parasitics -global_routing
+repair_timing_helper -hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_repair.rpt
+
 # Report what is left
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
