@@ -77,7 +77,11 @@ foreach entry [split [string trim $drivers] "\n"] {
     continue
   }
   lassign $entry name pin
+  # The timer's names drop the escapes that the database keeps on a hierarchical name's brackets.
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+  }
   if {$inst eq "NULL"} {
     error "Vt repair: no instance $name"
   }
