@@ -85,3 +85,19 @@ signoff-10,resolver_partition,sign-off,,,,,0,3978.7,28906,SIGNOFF FAIL: electric
 mgt-cts-13,mgt,clock tree,0.0,0.0,,,,,,the top at b873d34 from an empty folder on route-10's views; TT clock slew after the tree 247.5 ps on 4 of 3423 pins (3 clock gate CLK pins and one config register); registers_under_partitions.rst
 mgt-grt-16,mgt,global route,-34.3,-34.3,-34.7,,,,,partition balance 3 rounds (716.4 vs 723.3 ps); 845 slew buffers; setup -242.1 to -34.3 ps (5 endpoints in the config decoder); hold repair stopped at -34.7 ps on u_config.header[5] and a delay cell went in; then stopped with EST-0104 after SLVT drivers were swapped outside an incremental route; fixed; registers_under_partitions.rst
 mgt-grt-17,mgt,global route,,,,,,,,mgt-grt-16 again with the SLVT swap inside an incremental route (202e658); same figures to the same point and the same EST-0104 in repair_timing -setup after the slew repair; cause not found; registers_under_partitions.rst
+route-11,resolver_partition,detailed route,12.5,0,,0,0,3978.8,28907,the partition at 515c702 from an empty build folder; about 50 min from synthesis to the Vt repair; 20 slew pins up to 365.3 ps on one 48-load select net after routing; the route repair of 5f461fb added 1 buffer there and routed at its third try (two tries stopped with DRT-1231 on scan enable pins); 442 to 0 violations in 5 passes in about 24 min; partition_signed_off_top_routed.rst
+signoff-11,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,SIGNOFF FAIL only on the pending row of the slew pins which matched nothing (worst slew 0.3137 ns at SS); the row was removed; partition_signed_off_top_routed.rst
+signoff-12,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,SIGNOFF PASS (29 checks); hold +6.6 ps at FF; port skew 25.5 ps; TT clock slew 30.7 ps; IR 0.30%; 46.0 mW; partition_signed_off_top_routed.rst
+mgt-cts-14,mgt,clock tree,,,,,,,,the top at 5f461fb's tree scripts on views written from route-11 before its repair; TT clock slew worst 75.8 ps on u_config.header[9] (1 pin over); the three clock gates of mgt-cts-13 met; partition_signed_off_top_routed.rst
+mgt-grt-18,mgt,global route,,,,,,,,stopped by hand after its partition balance (4 rounds) to build the tree again with every sink of a leaf net bounded; partition_signed_off_top_routed.rst
+mgt-cts-15,mgt,clock tree,,,,,,,,every sink of every buffer-driven clock net bounded to 30 um (trunk nets too); TT clock slew worst 25.9 ps; no delay stage needed ahead of the top's tree; partition_signed_off_top_routed.rst
+mgt-grt-19,mgt,global route,,,,,,,,stopped in the partition balance: no delay stage ahead of the top's tree; fixed in d748afe; partition_signed_off_top_routed.rst
+mgt-grt-20,mgt,global route,-67.2,-252.1,-38.5,,,,,ran through the EST-0104 fix; the top's registers at 765 ps of insertion on the global routes (617 ps on placement); worst setup at the config decoder's row clock gate enable; hold met after its repair and -38.5 ps after the last setup repair; its detailed route was stopped by hand at 20% of the first pass; partition_signed_off_top_routed.rst
+mgt-route-5,mgt,detailed route,,,,,,,,detailed routing of mgt-grt-20 stopped by hand at 20% of its first pass to build the tree again; partition_signed_off_top_routed.rst
+mgt-cts-16,mgt,clock tree,,,,,,,,reach bound on leaf nets only (eea2bc5); TT clock slew worst 27.5 ps with none over; 5 delay stages ahead of the top's tree; partition_signed_off_top_routed.rst
+mgt-grt-21,mgt,global route,-64.9,-96.9,10.0,0,,,,partition balance 5 rounds (765.8 vs 764.1 ps); setup -222.9 ps to -64.9 ps (12 endpoints; the worst at pipe 0's return register req_devices[18]); hold met with its margin after the added hold repair; 9 SLVT drivers sized up; 6 slew pins left (5 clock buffer inputs up to 392.9 ps behind pipe 2's result clock gate and mask_links[446]); partition_signed_off_top_routed.rst
+mgt-route-6,mgt,detailed route,13.6,,1.85,0,0,,,detailed routing 42 min with 11166 violations after the first pass and 0 after the ninth; the Vt repair stopped on a bracketed instance name and was run again after the fix (74b593b); 2 drivers swapped for slew (one clock buffer); setup -29.6 ps to +13.6 ps and hold +1.85 ps in the flow's session (282 cells sped up and 122 slowed); partition_signed_off_top_routed.rst
+signoff-13,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,SIGNOFF PASS in make signoff at 74b593b on route-11 (same figures as signoff-12); partition_signed_off_top_routed.rst
+mgt-signoff-6,mgt,sign-off,13.6,0,1.6,,0,3411.9,,SIGNOFF FAIL in make signoff at 74b593b on mgt-route-6: setup and hold met in both modes at every corner; open: port-register skew 87.8 ps (329 of 1071 over) and 6 clock buffer inputs over 0.32 ns (0.347 ns); failed: a stale pending hold row and the record (old RTL's figures); TT clock slew 32.0 ps; IR 1.49%; 242.4 mW; partition_signed_off_top_routed.rst
+flat-6,mgt,flat timing,13.6,0,1.6,,,,,make flat-timing in make signoff on route-11 and mgt-route-6: setup and hold met in both modes at SS and FF; budget table failed with 292 pins over their budget (worst -170.5 ps on u_partition0 mask_tag[4]) and 7 inputs over 100 ps of slew (116.2 ps); partition_signed_off_top_routed.rst
+mgt-record-1,mgt,sign-off,,,,,,,,signoff run --record --only on mgt-route-6 (size placement power slack routing structure design then constrained slack) to renew runs/signoff.csv's top figures for the new RTL; no sign-off; partition_signed_off_top_routed.rst

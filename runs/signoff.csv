@@ -4,19 +4,19 @@ mgt,bench_latency_cycles,13
 mgt,bench_lookups_per_kcycle,4000
 mgt,bench_wide_latency_cycles,14
 mgt,bench_wide_lookups_per_kcycle,2000
-mgt,cell_area_um2,2340.61
+mgt,cell_area_um2,3411.88
 mgt,core_area_um2,151906
 mgt,die_area_um2,152847
 mgt,excepted_endpoints,528
 mgt,exceptions,10
-mgt,hold_slack_ns,-0.005381
+mgt,hold_slack_ns,0.001613
 mgt,max_delays_ns,0.909
 mgt,period_ns,0.909
-mgt,power_mw,237.293
-mgt,setup_slack_ns,0.017727
-mgt,synth_cells,10043
-mgt,timed_endpoints,14802
-mgt,wire_length_um,674456
+mgt,power_mw,242.359
+mgt,setup_slack_ns,0.013626
+mgt,synth_cells,11646
+mgt,timed_endpoints,18814
+mgt,wire_length_um,758935
 resolver_partition,bench_cycles,14256
 resolver_partition,bench_latency_cycles,13
 resolver_partition,bench_lookups_per_kcycle,4000

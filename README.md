@@ -9,126 +9,128 @@ OR of the picks as a 128-bit output-link mask. It is built in ASAP7 for
 1.1 GHz at the slow corner (SS, 0.63 V, 100 C) as a top level, `mgt`, with
 four copies of one hardened partition, `resolver_partition`.
 
-![Routed resolver partition, run route-7v](runs/resolver_partition_routed.png)
+![Routed resolver partition, run route-11](runs/resolver_partition_routed.png)
 
-The picture shows the signed-off partition of run `route-7v` (five
+The picture shows the signed-off partition of run `route-11` (five
 reachability SRAMs in grey, cells coloured by threshold voltage, fill and taps
-left out).
+left out); `runs/mgt_routed.png` shows the routed top of `mgt-route-6`
+(`make mgt-picture`).
 
 ## Status
 
-Neither level is signed off at this commit. The RTL changed after the last
-clean `make signoff` (commit `a2af712`): the top now keeps a copy of each
-register that drives a partition input for each partition, places it under
-that partition's pins, and registers each partition's replies there; the
-partition's queue has three entries (commit `38cf881`). Why, and what the
-flat timing of the old top showed, is in `runs/registers_under_partitions.rst`.
+The figures below come from one `make signoff` run at commit `74b593b`
+(`signoff-13`, `mgt-signoff-6`, `flat-6`, 23:27 to about 00:05 on this
+machine). The databases it read were not built from that one commit: the
+partition was built with the flow of `515c702` and repaired on its routed
+database with the scripts of `5f461fb`; the top's synthesis, floorplan and
+placement read partition views written before that repair, and its tree,
+global route and detailed route ran at `eea2bc5`, its Vt repair at `74b593b`.
+A clean build at one commit has not been run. The runs are recorded in
+`runs/partition_signed_off_top_routed.rst` and `runs/runs.csv`.
 
-- **Partition, rebuilt at `b873d34`** (`route-10`, from an empty build
-  folder, 8 threads, 1 h 35 min to views): detailed routing ended with no
-  violation, setup +12.4 ps and hold +6.0 ps in the flow's final report, TT
-  clock slew 33.1 ps after the tree. Its sign-off (`signoff-10`) is **SIGNOFF
-  FAIL** on one check: 20 pins are over the 0.32 ns slew limit at every
-  corner (worst 0.356 ns at SS, `place2984/A`). Every other check passed:
-  setup, hold, clocks, port skew, IR drop, DRC, LVS, equivalence, the bench,
-  coverage and mutants. The cause of the slew pins has not been read yet.
-- **Top**: not routed at this RTL. On the partition's new views its clock
-  tree (`mgt-cts-13`) left 4 clock pins over 60 ps at TT (247.5 ps at worst,
-  on a clock gate's own pin), and its global route (`mgt-grt-16`) repaired
-  setup to -34.3 ps on 5 endpoints of the configuration decoder before it
-  stopped with `EST-0104` in the repair after the flow's last slew repair.
-  Moving the SLVT drivers' swap inside an incremental route (`202e658`) did
-  not cure it (`mgt-grt-17` stopped the same way), so **the top's global
-  route stage does not end at this commit**; the cause is open.
+- **Partition: SIGNOFF PASS** (`signoff-13`, and `signoff-12` before it):
+  setup +15.6 ps at SS, hold +6.6 ps at FF, no slew pin over the limit
+  (0.314 ns at worst), TT clock slew 30.7 ps, port skew 25.5 ps, IR drop
+  0.30%, 46.0 mW. The 20 slew pins of `signoff-10` were one 48-load select
+  net that slowed in detailed routing; the route stage now ends with the
+  repair on the routed database, which put one buffer in it.
+- **Top: SIGNOFF FAIL** (`mgt-signoff-6`). Setup +13.6 ps at SS and hold
+  +1.6 ps at FF are met in both modes, TT clock slew is met (32.0 ps, none
+  over 60 ps), IR drop 1.49% and DRC, LVS, equivalence, bench, coverage and
+  mutants pass. Open under `signoff/pending`: port-register skew 87.8 ps
+  against 45.45 ps (329 of 1,071 port registers), and 6 clock buffer inputs
+  over 0.32 ns (0.347 ns at worst). The record check failed because
+  `runs/signoff.csv` still held the old RTL's figures; they were renewed
+  from this run with `--record`. The pending row for the old hold miss was
+  removed: it matched nothing.
+- **Flat timing** (`flat-6`): setup +13.6 ps and hold +3.0 ps at SS in
+  `func` across both levels, but the partition budget table fails: 292 pins
+  miss their budget (worst -170.5 ps on partition 0's `mask_tag[4]`
+  required time; request inputs arrive up to 106.4 ps late into partition
+  2), and 7 `link_live` inputs exceed the views' 100 ps slew (116.2 ps).
+- **Own checks**: scan shift through all 43 chains, the four-state reset
+  check, channels (11.90 um) and SLVT share (13.8% and 10.7%) pass; each
+  case check fails on its bad input as it must. Partition utilization is
+  44.8%, outside 46% within one point: the outline was fixed at RTL freeze
+  and the queue's dead fourth entry has been removed since.
 - **ECO revision**: its SDC, targets, sign-off configurations, top script and
-  size check are committed (`b873d34`); `make mgt-eco` has not been run,
-  since there is no routed top at this RTL. The size check's case runs in CI.
+  size check are committed; `make mgt-eco` has not been run, and nothing of
+  the ECO is signed off.
 
-The table below is from the clean run at `a2af712` (old RTL), except where a
-row names a later run.
+The table below is from that run, except where a row names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 909 ps, setup met at SS with 5% OCV in every mode | +6.4 ps at SS in `func`; +4.15 ns in `shift` | `signoff-8`, `signoff-9` |
-| hold, partition | met at SS and FF | +7.3 ps at FF, +11.2 ps at SS, both modes | `signoff-8`, `signoff-9` |
-| core clock, top (partition views) | 909 ps, setup met at SS with 5% OCV in every mode | +17.7 ps at SS in `func` | `mgt-signoff-5` |
-| hold, top | met at SS and FF | met at SS; -5.4 ps at FF (3 endpoints) and -0.7 ps at TT, on pipe 0's skid buffer registers from the lookup ports | `mgt-signoff-5` |
-| flat timing, both levels | met | setup -43.9 ps at SS in `func` (TNS -475.9 ps, into partition 3's level mirror); hold -3.7 ps at FF in both modes (the port path above); shift setup and SS hold met | `flat-4` |
+| core clock, partition | 909 ps, setup met at SS with 5% OCV in every mode | +15.6 ps at SS in `func`; +4.12 ns in `shift` | `signoff-13` |
+| hold, partition | met at SS and FF | +6.6 ps at FF, +11.2 ps at SS, both modes | `signoff-13` |
+| core clock, top (partition views) | 909 ps, setup met at SS with 5% OCV in every mode | +13.6 ps at SS in `func` (a bank read into pipe 0's return register); +0.56 ns in `shift` | `mgt-signoff-6` |
+| hold, top | met at SS and FF | +1.6 ps at FF, +3.3 ps at SS, both modes | `mgt-signoff-6` |
+| flat timing, both levels | met, with every partition pin within its budget | setup +13.6 ps and hold +3.0 ps at SS in `func`; budget table: 292 pins miss (worst -170.5 ps, mask outputs' required time), 7 inputs over the 100 ps slew (116.2 ps) | `flat-6` |
 | lookups per 1,000 cycles | at least 4,000 | 4,000 | bench `+test=workload` |
 | two-pass lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `+test=workload` |
 | latency, one pass | at most 13 cycles | 13 | bench `+test=workload` |
 | latency, two passes | at most 14 cycles | 14 | bench `+test=workload` |
-| RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels (after the listed exclusions) | `signoff-9`, CI |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 100% and 100%, top 100% and 90% | `signoff-9`, `mgt-signoff-5` |
-| gate-level runs (synthesized and final netlists) | pass | pass at both levels | `signoff-9`, `mgt-signoff-5` |
-| equivalence and RTL proof | pass | pass at both levels | `signoff-9`, `mgt-signoff-5` |
-| partition cells | 24,000 (estimate) | 20,941 logic cells synthesized, 26,359 placed with taps | `signoff-8` |
-| partition utilization | 46% at the routed database | 45.1% | `route-7v` (`make check-targets`) |
-| partition core and die | fixed at RTL freeze | core 133.7 x 183.6 um (24,538 um2), die 135.7 x 185.9 um (25,223 um2) | `signoff-8` |
-| top core and die | about 2.2:1 | die 581.1 x 263.0 um (2.21:1, 152,847 um2), core 151,906 um2 | `mgt-signoff-5` |
-| channels between partitions | at most 12 um | 11.90 um | `make check-targets` on `mgt-route-4` |
-| SLVT share | at most 35% of cells | partition 12.4%, top 11.0% | `make check-targets` on `route-8`, `mgt-route-4` |
-| scan chains | at most about 600 flops, one clock each, pattern shifted through | 36 partition chains of 564 or 565 flops, 4 top chains of 569 or 570, one `link_clk` chain of 130; every chain passed | `make scan-shift` on `route-8`, `mgt-route-4` |
-| port budgets (lookups, masks, fill, config) | 45%, 45%, 40%, 50% | in the SDC; the `sdc` check passed at both levels | `signoff-9`, `mgt-signoff-5` |
-| port-register skew | within 45 ps of the mean (5%) | partition 23.6 ps, top 40.9 ps | `signoff-9`, `mgt-signoff-5` |
-| signal slew | at most 320 ps (library) at every pin | partition: met; top: 16 pins over at SS, worst 362 ps | `signoff-9`, `mgt-signoff-5` |
-| clock slew | at most 60 ps at TT | partition: met; top: 245 ps, 32 of 2,408 clock pins over | `signoff-9`, `mgt-signoff-5` |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.24%; top 1.49% VDD, 1.23% VSS | `signoff-9`, `mgt-signoff-5` |
-| power (workload) | none | partition 46.2 mW; whole design 237.4 mW | `signoff-9`, `mgt-signoff-5` |
-| DRC | no class beyond a stock block's | partition: none judged (32,473 markers in 14 stock classes); top: none judged (283,168 markers in 18 stock classes, 319 of 1,593 windows) | `signoff-9`, `mgt-signoff-5` |
-| LVS (metal traced to pins) | clean | pass at both levels | `signoff-9`, `mgt-signoff-5` |
-| ECO budgets (masks, fill) | 55%, 50% | not started | |
+| RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels (after the listed exclusions) | `signoff-13`, `mgt-signoff-6` |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 100% and 100%, top 100% and 100% | `signoff-13`, `mgt-signoff-6` |
+| gate-level runs (synthesized and final netlists) | pass | pass at both levels | `signoff-13`, `mgt-signoff-6` |
+| equivalence and RTL proof | pass | pass at both levels | `signoff-13`, `mgt-signoff-6` |
+| partition cells | 24,000 (estimate) | 22,215 synthesized; 28,907 instances in the flow's final report, fill left out | `signoff-13`, `route-11` |
+| partition utilization | 46% at the routed database, within one point | 44.8% (missed) | `make check-targets` on `route-11` |
+| partition core and die | fixed at RTL freeze | core 133.7 x 183.6 um (24,538 um2), die 135.7 x 185.9 um (25,223 um2) | `signoff-13` |
+| top core and die | about 2.2:1 | die 581.1 x 263.0 um (2.21:1, 152,847 um2), core 151,906 um2 | `mgt-signoff-6` |
+| channels between partitions | at most 12 um | 11.90 um | `make check-targets` on `mgt-route-6` |
+| SLVT share | at most 35% of cells | partition 13.8%, top 10.7% | `make check-targets` on `route-11`, `mgt-route-6` |
+| scan chains | at most about 600 flops, one clock each, pattern shifted through | 43 chains, 23,421 flops (one `link_clk` chain of 130); every chain passed | `make scan-shift` on `route-11`, `mgt-route-6` |
+| port budgets (lookups, masks, fill, config) | 45%, 45%, 40%, 50% | in the SDC; the `sdc` check passed at both levels | `signoff-13`, `mgt-signoff-6` |
+| port-register skew | within 45 ps of the mean (5%) | partition 25.5 ps; top 87.8 ps (329 of 1,071 over) | `signoff-13`, `mgt-signoff-6` |
+| signal slew | at most 320 ps (library) at every pin | partition: met (314 ps); top: 6 clock buffer inputs over, worst 347 ps | `signoff-13`, `mgt-signoff-6` |
+| clock slew | at most 60 ps at TT | partition 30.7 ps; top 32.0 ps | `signoff-13`, `mgt-signoff-6` |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.30%; top 1.49% VDD, 1.22% VSS | `signoff-13`, `mgt-signoff-6` |
+| power (workload) | none | partition 46.0 mW; whole design 242.4 mW | `signoff-13`, `mgt-signoff-6` |
+| DRC | no class beyond a stock block's | partition: none judged (33,497 markers in 13 stock classes, 54 of 266 windows); top: none judged (291,768 markers in 18 stock classes, 319 of 1,593 windows) | `signoff-13`, `mgt-signoff-6` |
+| LVS (metal traced to pins) | clean | pass at both levels | `signoff-13`, `mgt-signoff-6` |
+| ECO budgets (masks, fill) | 55%, 50% | not run | |
 
 ## Open items
 
-- **Top hold.** `mgt-signoff-5` misses hold by up to 5.4 ps at the fast
-  corner on three paths from the lookup ports into pipe 0's skid buffer
-  registers, whose clock arrives late behind their clock gate. The flow
-  timed these paths against another reference register than sign-off: with
-  slow and fast in one session, the register nearest the mean at both was
-  clocked 22 ps later at the slow corner than sign-off's on `mgt-route-3`.
-  The flow's SDC now gives the core inputs a 25 ps hold margin.
-- **Top clock slew.** 32 clock pins are over 60 ps at TT, on the config
-  decoder's gated leaves, where single registers stand in another bank gap
-  than their leaf buffer (`row_data[9]`: 103 um, 245 ps). The tree step now
-  gives every such gap a buffer. Port-register skew passes (40.9 ps).
-- **Top slew.** 16 pins are over 320 ps at the slow corner (worst 362 ps),
-  most behind `OR4x1` drivers that the Vt repair cannot speed up. The top's
-  repair margin is now 20%.
-- **Flat timing.** `flat-4` misses setup by 43.9 ps into partition 3's level
-  mirror through the partition's input hold buffer. The views gave each
-  input one setup and one hold value at no input slew, where that buffer is
-  fastest: at `level_values[9]` setup grows from 7 to 103 ps between no slew
-  and 300 ps. The views now take setup at a 200 ps budget and hold at no
-  slew, and limit every partition input to 200 ps.
-- **Repair after routing.** The Vt repair, in the route stage, repairs slew,
-  setup and hold by threshold voltage and moves no wire. The repair with new
-  cells (`make LEVEL-repair`) works on the routed top, but the detailed
-  router's incremental mode still passes over the whole die: 43 minutes for
-  its first pass on 8 nets, with 238 violations left for later passes. No
-  stage runs it.
-- **Unproven flow changes.** The changes above were made after the clean
-  run, and no top has yet been routed with them. With the views' 200 ps
-  budget, the level broadcasts into the far partitions are the worst setup
-  paths of the rebuilt top at global route (`mgt-grt-12`).
-- **Partition routing time.** The partition's detailed routing took 1 h 32 min
-  in `route-8` and 1 h 51 min in `route-7` (review row 30).
-- **Sign-off records.** `runs/signoff.csv` holds the partition's figures of
-  `signoff-7` with the slack renewed, and the top's figures of
-  `mgt-signoff-2` with the slack and area renewed from `mgt-signoff-5`.
-- **ECO.** The ECO revision (mask and fill budgets of 55% and 50%, fill pins
-  120 um east) has not been started.
-- The two control mutants of the bank arbiter that survived `mgt-signoff-5`
-  let a cycle with no request reset the round-robin position. The interface
-  now states the order, and `+test=conflicts` and `+test=arbiter_order` check
-  it at the ports on every bank. A mutant run of the top with this bench
-  caught both, with 30 of 30 mutants and 20 of 20 in control. The table keeps
-  the figures of `mgt-signoff-5` until the next sign-off run.
+- **Top port-register skew** (`mgt-signoff-6`): 87.8 ps against 45.45 ps;
+  pipe 0's ingress registers are clocked earliest (557.2 ps against a mean of
+  645.0 ps at SS). It was 40.9 ps in `mgt-signoff-5`. Not traced; the
+  sibling buffers that the leaf reach bound and the gap split add beside a
+  leaf buffer, which the tree builder does not balance, are the first
+  suspect.
+- **Top slew on clock buffer inputs**: 6 pins up to 0.347 ns, five of them
+  on one net one level above the leaves of pipe 2's mask result clock gate,
+  which the gap split lengthened and the reach bound (leaf nets only) does
+  not cover, and one on the trunk behind a `BUFx16f` SLVT driver.
+- **Partition budgets at the top** (class 1): flat timing meets setup and
+  hold across both levels, but 292 partition pins miss the budgets that
+  the partition was signed off against: the mask outputs' required time
+  (worst -170.5 ps; the top spends more than the 45% outside that the
+  partition's 0.33 ns output budget leaves it), request inputs arriving up
+  to 106.4 ps late into partition 2, and `link_live` inputs at up to
+  116.2 ps of slew against the views' 100 ps.
+- **Top setup on the global routes**: `mgt-grt-21` ended at -64.9 ps on 12
+  endpoints (bank reads into the return registers, the config decoder's row
+  clock gate enable); detailed routing and the Vt repair took it to
+  +13.6 ps at sign-off. The top's registers are 764 ps down the tree on the
+  global routes against 629 ps on placement, which the partition balance
+  matches by delaying the partitions.
+- **Partition utilization** is 44.8%, outside 46% within one point. The
+  outline is fixed at RTL freeze, and the removal of the queue's fourth entry
+  took cells out since.
+- **Repair after routing**: the partition's route stage now runs it (one
+  buffer, three tries for `DRT-1231` on untouched scan enable pins, about
+  24 minutes of detailed routing over the whole partition). It has not been
+  run on a routed top.
+- **ECO revision**: `make mgt-eco` has not been run. The partition's ECO
+  configuration does not include an ECO targets file ahead of its limits.
+- **One-commit build**: the databases of this status were built across the
+  commits named above; a clean build and `make signoff` at one commit has
+  not been run.
 - The floorplan check's scan trace follows only buffers, takes the first flop
   at a fork, and accepts any output port as a chain's end. The scan shift
-  simulation traces the chains fully and covers them.
-- The 5.4 ps by which a slow-corner session of the flow read the worst port
-  path's hold better than sign-off, on the same routed top, was not traced.
+  simulation traces the chains fully.
 
 ## Building and testing
 
@@ -176,7 +178,7 @@ timing 12 min.
 | `make LEVEL-STAGE` | one stage of a level (`resolver_partition` or `mgt`; `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`) |
 | `make resolver_partition-views` | the partition's LEF and Liberty views for the top, one corner a session, from its final database |
 | `make LEVEL-vt-repair` | on the routed database, swaps the drivers of nets over the slew limit to SLVT and, where the level sets margins, repairs setup and hold by threshold voltage; the route stage also runs it |
-| `make LEVEL-repair` | repairs slew and hold with new cells on the routed database at the slow corner, then routes the touched nets (not used by any stage) |
+| `make LEVEL-repair` | repairs slew and hold with new cells on the routed database at the slow corner, then routes the touched nets, their neighbours' and, on `DRT-1231`, the stopped pin's net in a new try (the partition's route stage ends with it) |
 | `make scan-shift` | shifts a pattern through every scan chain of both levels |
 | `make flat-timing` | times both levels flat in `sta` with their netlists and parasitics |
 | `make check-targets` | SLVT share, partition utilization and channel widths on the final databases |
@@ -184,6 +186,7 @@ timing 12 min.
 | `make early` | `signoff run --early` on both levels |
 | `make mgt-bumps` | writes the top's bump feed points, `signoff/mgt.bumps.toml` |
 | `make mgt-views` | the top's hand-off views (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC) from its routed database |
+| `make resolver_partition-picture`, `make mgt-picture` | the layout pictures in `runs/`, drawn by KLayout from each level's final DEF |
 
 Make `build/` a link to a folder outside the work tree if you want results to
 survive a fresh checkout. Every result rebuilds from the committed files.
