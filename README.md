@@ -19,7 +19,7 @@ left out); `runs/mgt_routed.png` shows the routed top of `mgt-route-6`
 ## Status
 
 The figures below come from one `make signoff` run at commit `74b593b`
-(`signoff-13`, `mgt-signoff-6`, `flat-6`, 23:27 to about 00:05 on this
+(`signoff-13`, `mgt-signoff-6`, `flat-6`, 23:27 to 23:59 on this
 machine). The databases it read were not built from that one commit: the
 partition was built with the flow of `515c702` and repaired on its routed
 database with the scripts of `5f461fb`; the top's synthesis, floorplan and
