@@ -1,0 +1,147 @@
+# Routing of an edit on a routed database
+
+# Legalize the new and resized cells around the others, route again every net that an edit touched
+# and the nets of the cells beside them, fill and join the supplies. The cells' masters and places
+# before the edit are a dict from instance name to {master location}. The stem names the step's
+# files in the results and reports folders (STEM.unroute, STEM_drc.rpt) and tags its lines. Returns
+# the number of nets routed again; the caller writes the database.
+proc eco_route {before stem tag} {
+  set block [ord::get_db_block]
+  # Legalize the new and resized cells around the others
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Unroute every net on a new, moved or resized cell
+  set touched [dict create]
+  set added 0
+  set changed 0
+  set changed_names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    } else {
+      incr changed
+    }
+    lappend changed_names $name
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+
+  # Unroute the nets of the cells beside each new, moved or resized cell too
+  # A new buffer beside a register took the access point of the register's scan enable pin, whose net
+  # kept its wires, and the router stopped with DRT-1231 on that pin (partition, route-10).
+  set reach [expr {round($::env(ECO_NEIGHBOUR_REACH) * [$block getDbUnitsPerMicron])}]
+  set bucket_size [expr {10 * [$block getDbUnitsPerMicron]}]
+  set buckets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bucket_size}]} {$bx <= [$box xMax] / $bucket_size} {incr bx} {
+      for {set by [expr {[$box yMin] / $bucket_size}]} {$by <= [$box yMax] / $bucket_size} {incr by} {
+        dict lappend buckets "$bx,$by" $inst
+      }
+    }
+  }
+  set neighbours [dict create]
+  foreach name $changed_names {
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $bucket_size}]} {$bx <= $x1 / $bucket_size} {incr bx} {
+      for {set by [expr {$y0 / $bucket_size}]} {$by <= $y1 / $bucket_size} {incr by} {
+        if {![dict exists $buckets "$bx,$by"]} {
+          continue
+        }
+        foreach other [dict get $buckets "$bx,$by"] {
+          set obox [$other getBBox]
+          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+            continue
+          }
+          if {[[$other getMaster] getType] ne "CORE"} {
+            continue
+          }
+          dict set neighbours [$other getName] 1
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              dict set touched [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  # Unroute the nets of the pins that an earlier try of this session left without an access point
+  # The router stopped with DRT-1231 on a register's scan enable pin that no new cell stood beside;
+  # the make target lists such pins from the log and runs this session again.
+  set unroute_file $::env(RESULTS_DIR)/$stem.unroute
+  if {[file exists $unroute_file]} {
+    set file [open $unroute_file]
+    set pin_names [split [string trim [read $file]] "\n"]
+    close $file
+    foreach pin_name $pin_names {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "no instance for the pin $pin_name in $unroute_file"
+      }
+      set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "no net on the pin $pin_name in $unroute_file"
+      }
+      dict set touched [[$iterm getNet] getName] [$iterm getNet]
+    }
+    puts "$tag: [llength $pin_names] pins without an access point in an earlier try, their nets routed again"
+  }
+  puts "$tag: [dict size $neighbours] cells within $::env(ECO_NEIGHBOUR_REACH) um of them, [dict size $touched] nets to route again in all"
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "$tag: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
+  if {![dict size $touched]} {
+    puts "$tag: nothing to route again"
+    return 0
+  }
+
+  # Route the touched nets around the others' wires
+  # The router keeps every net that still has wires for its first three passes.
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1
+  if {![design_is_routed]} {
+    error "the repaired design has unrouted nets"
+  }
+
+  # Fill again and join the supplies
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  return [dict size $touched]
+}
