@@ -19,6 +19,18 @@ proc eco_route {before stem tag} {
       lappend locked $inst
     }
   }
+  # Keep a site free on each side of every new cell, so that it takes no access point of a
+  # neighbour's pin: in the top's first clock trim (mgt-trim-3) the router stopped with DRT-1231
+  # on a register's scan enable pin beside the new cells.
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend new_cells [$inst getName]
+    }
+  }
+  if {[llength $new_cells] > 0} {
+    set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
