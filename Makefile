@@ -128,29 +128,42 @@ vt_repair = $(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/vt_repair.t
 # Where the router stops with DRT-1231 on a pin without an access point, the pin's net is routed
 # again too in the next try, up to four tries. It is expanded inside the level stages, so its shell
 # variables carry four dollar signs.
+eco_tries = rm -f $(call results,$(1))/$(3).unroute; \
+	for try in 1 2 3 4; do \
+		if $(call flow,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) CORNERS=slow $(4); then break; fi; \
+		pins=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(call logs,$(1))/$(3).log); \
+		if [ -z "$$$$pins" ] || [ $$$$try -eq 4 ]; then echo "$(3): try $$$$try failed"; exit 1; fi; \
+		echo "$(3): try $$$$try stopped on pins without an access point: $$$$pins"; \
+		echo "$$$$pins" >> $(call results,$(1))/$(3).unroute; \
+	done
 route_repair = $(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_repair_extract \
 		ECO_STEP=extract ECO_SOURCE=5_route.odb; \
-	rm -f $(call results,$(1))/5_5_repair.unroute; \
-	for try in 1 2 3 4; do \
-		if $(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_repair \
-			ECO_STEP=repair ECO_SOURCE=5_route.odb ECO_TARGET=5_route.odb CORNERS=slow; then break; fi; \
-		pins=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(call logs,$(1))/5_5_repair.log); \
-		if [ -z "$$$$pins" ] || [ $$$$try -eq 4 ]; then echo "route repair: try $$$$try failed"; exit 1; fi; \
-		echo "route repair: try $$$$try stopped on pins without an access point: $$$$pins"; \
-		echo "$$$$pins" >> $(call results,$(1))/5_5_repair.unroute; \
-	done
+	$(call eco_tries,$(1),$(PROJECT)/flow/scripts/eco_repair.tcl,5_5_repair,ECO_STEP=repair ECO_SOURCE=5_route.odb ECO_TARGET=5_route.odb)
+
+# Clock trim on the routed database, at the slow corner alone, written in its place: slow clock
+# drivers sized up, long clock nets split, and the leaves and partitions balanced
+# (flow/mgt/clock_trim.tcl)
+clock_trim = $(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/mgt/clock_trim.tcl RUN_LOG_NAME_STEM=5_4_clock_trim_extract \
+		CORNERS=slow TRIM_STEP=extract; \
+	$(call eco_tries,$(1),$(PROJECT)/flow/mgt/clock_trim.tcl,5_4_clock_trim,TRIM_STEP=trim)
 
 # Levels whose route stage ends with that repair
 # In the partition's route-10, one select net of 48 loads (an INVx8 SLVT driver over 27 by 57 um) came
 # out of detailed routing with 20 pins up to 365 ps against the 320 ps limit, which met on the global
 # routes; the threshold voltage swap cannot speed up an SLVT driver. Its detailed route takes minutes.
-ROUTE_REPAIR_LEVELS := resolver_partition
+ROUTE_REPAIR_LEVELS := resolver_partition mgt
+
+# Levels whose route stage trims the clock before the threshold voltage repair
+# In mgt-signoff-6 the top's port registers spread 87.8 ps about their mean, and the partitions came
+# 81 ps after the top's registers, against 26 ps and 10 ps on the estimates that built and balanced
+# the tree.
+CLOCK_TRIM_LEVELS := mgt
 
 clock_slew = $(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=4_2_clock_slew \
 		CORNERS=typ CLOCK_SLEW_SOURCE=4_cts.odb
 
 define level_stages
-.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-vt-repair $(1)-repair $(1)-finish
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-vt-repair $(1)-repair $(1)-clock-trim $(1)-finish
 
 $(1)-synth: $($(1)_needs)
 	$(call flow,$(1)) clean_synth
@@ -193,11 +206,13 @@ $(call results,$(1))/5_1_grt.odb: $(call missing,$(call results,$(1))/4_cts.odb)
 
 $(1)-route: $(call results,$(1))/5_1_grt.odb
 	$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(if $(filter $(1),$(CLOCK_TRIM_LEVELS)),$(call clock_trim,$(1)))
 	$(call vt_repair,$(1))
 	$(if $(filter $(1),$(ROUTE_REPAIR_LEVELS)),$(call route_repair,$(1)))
 
 $(call results,$(1))/5_route.odb: $(call missing,$(call results,$(1))/5_1_grt.odb)
 	$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(if $(filter $(1),$(CLOCK_TRIM_LEVELS)),$(call clock_trim,$(1)))
 	$(call vt_repair,$(1))
 	$(if $(filter $(1),$(ROUTE_REPAIR_LEVELS)),$(call route_repair,$(1)))
 
@@ -208,6 +223,10 @@ $(1)-vt-repair: $(call results,$(1))/5_route.odb
 # The same repair as a stage of its own, for a level that its route stage does not repair
 $(1)-repair: $(call results,$(1))/5_route.odb
 	$(call route_repair,$(1))
+
+# The clock trim as a stage of its own
+$(1)-clock-trim: $(call results,$(1))/5_route.odb
+	$(call clock_trim,$(1))
 
 $(1)-finish: $(call results,$(1))/5_route.odb
 	$(call flow,$(1)) do-finish

@@ -127,6 +127,19 @@ export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
 # Cells within this distance of a new or changed cell, in um, have their nets routed again too
 export ECO_NEIGHBOUR_REACH = 0.5
 
+# Clock trim on the routed wires, in ps at the slow corner
+# A clock buffer whose loads see more slew than this is sized up; a leaf of registers or a partition
+# more than the window before the registers' mean arrival is delayed by stages of about the stage
+# delay (a BUFx12 beside its load, about 15 ps when its new net is not yet extracted), and a partition after it loses one of its delay stages.
+export CLOCK_TRIM_CLOCK = core_clk
+export CLOCK_TRIM_SLEW = 250
+# A clock net whose farthest load sees more wire delay than this gets a buffer beside its far loads.
+export CLOCK_TRIM_WIRE = 60
+export CLOCK_TRIM_WINDOW = 20
+export CLOCK_TRIM_STAGE = 15
+# A leaf that no edit can advance may stay this far after the target, which rises to keep it there.
+export CLOCK_TRIM_LATE = 30
+
 # Global route
 # The hook balances the partitions against the top's tree on the global routes before it
 # repairs, so the stock repairs are skipped and the hook runs them after the balance.

@@ -39,14 +39,7 @@ proc matches {name patterns} {
 }
 
 # Find the driver of a net
-proc net_driver {net} {
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] .. scripts clock_buffer.tcl]
 
 # Find the cell's one input net
 proc input_net {inst} {

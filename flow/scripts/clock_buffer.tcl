@@ -26,3 +26,13 @@ proc add_buffer {net loads name location} {
   $buffer setPlacementStatus PLACED
   return $output
 }
+
+# Find the instance that drives a net, or "" for a net that a port drives
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
