@@ -17,7 +17,7 @@
 #   of its driver (or of its registers, where the driver has other loads); and delays or advances
 #   each partition, whose registers see its clock pin's arrival plus the insertion delay of its
 #   view, by a clock buffer ahead of its pin or by taking out one of its delay stages;
-# - legalizes and routes the edits. TRIM_STEP=balance does the rounds alone.
+# - repairs hold, then legalizes and routes the edits. TRIM_STEP=balance does the rounds alone.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -468,6 +468,12 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 puts "Clock trim: $added buffers added, $removed taken out, in $round rounds"
+
+# Repair hold on the trimmed clock, ahead of the route, so that the repair after it has little left
+# A register that the trim delays sees its hold window move by as much. The trimmed nets read no
+# wire yet, which the repair after routing covers.
+unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Legalize, route again and fill
 if {[eco_route $before 5_4_clock_trim "Clock trim"] == 0} {

@@ -126,6 +126,8 @@ export ECO_HOLD_MARGIN = 5
 export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
 # Cells within this distance of a new or changed cell, in um, have their nets routed again too
 export ECO_NEIGHBOUR_REACH = 0.5
+# Edits on the routed top are routed with every net afresh (flow/scripts/eco_route.tcl)
+export ECO_FULL_ROUTE = 1
 
 # Clock trim on the routed wires, in ps at the slow corner
 # A clock buffer whose loads see more slew than this is sized up; a leaf of registers or a partition

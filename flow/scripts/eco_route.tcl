@@ -146,6 +146,26 @@ proc eco_route {before stem tag} {
   # Route the touched nets around the others' wires
   # The router keeps every net that still has wires for its first three passes.
   global_route -end_incremental
+
+  # Or route every net afresh, where ECO_FULL_ROUTE is 1
+  # The top's incremental routes took as long as a whole one (about 35 minutes for the clock
+  # trim's 7,175 nets), and one stopped after 33 minutes with DRT-1231 on a scan enable pin
+  # that no new cell stood beside (mgt-trim-5). A whole route finds every pin's access afresh.
+  if {[env_var_equals ECO_FULL_ROUTE 1]} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+    puts "$tag: every net routed again ($destroyed wires destroyed)"
+    global_route -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1
   if {![design_is_routed]} {
     error "the repaired design has unrouted nets"
