@@ -1026,6 +1026,21 @@ with clock wires estimated as M5. The scripts add three things to it.
   against 60 ps. The clock tree stage reports the worst slew at every register
   and clock gate clock pin at TT on placement parasitics, with the SRAM clock
   pins listed apart, so that the tree is judged before routing.
+* Clock trim on the routed top. Both estimates miss where it matters: in
+  ``mgt-signoff-6`` the clock gates' feed net of pipes 0 and 1 ran 280 um
+  around the bank row where the placement estimate saw 155 um (130 ps routed
+  against 62 estimated), so their mask registers came 46 and 73 ps after the
+  mean, and the global-route estimate put the top's registers 120 ps later
+  than routing did, so that the partitions, delayed to match it, came 81 ps
+  late. After detailed routing, on the extracted wires at the slow corner, the
+  top's route stage therefore sizes up each clock buffer whose loads see more
+  than 250 ps of slew, gives the far loads of a clock net with more than 60 ps
+  of wire to its farthest load a buffer of their own, and then, in rounds,
+  takes out a delay buffer of the tree builder above leaves that are late on
+  average, delays each leaf more than 20 ps before the target (the mean, or
+  the latest leaf less 30 ps where that is later) by clock buffers ahead of
+  its driver, and delays or advances each partition by a stage ahead of its
+  pin. Hold is repaired, and the design is routed again.
 * Hold repair after the tree and at global route may use the delay cells
   ``HB1xp67`` to ``HB4xp67``, because the SRAM inputs need about 50 ps of hold
   at every corner.

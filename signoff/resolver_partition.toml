@@ -1,5 +1,5 @@
 # Resolver partition sign-off
-include = "signoff/resolver_partition.limits.toml"
+include = ["signoff/resolver_partition.budgets.toml", "signoff/resolver_partition.limits.toml"]
 design = "designs/resolver_partition.json"
 
 [files]
@@ -27,57 +27,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
-
-# Port budgets derived from the top's wire lengths
-[[timing.port]]
-name = ["req_*"]
-input_ns = [0.0, 0.17]
-
-[[timing.port]]
-name = ["level_*"]
-input_ns = [0.0, 0.46]
-
-[[timing.port]]
-name = ["link_live*"]
-input_ns = [0.0, 0.45]
-
-[[timing.port]]
-name = ["row_valid", "row_write", "row_address*", "row_half", "row_data*", "row_resolver*"]
-input_ns = [0.0, 0.545]
-
-[[timing.port]]
-name = ["row_write_done", "row_read_valid", "row_read_data*"]
-output_ns = [0.0, 0.505]
-
-[[timing.port]]
-name = ["mask_*"]
-output_ns = [0.0, 0.33]
-
-[[timing.port]]
-name = ["core_rst_n"]
-input_ns = [0.0, 0.56]
-
-[[timing.port]]
-name = ["scan_en", "scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 0.56]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.53]
-
-[[timing.port]]
-name = ["scan_en", "scan_in*"]
-modes = ["shift"]
-input_ns = [0.0, 5.56]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["shift"]
-output_ns = [0.0, 5.53]
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10.0
