@@ -29,20 +29,45 @@ mgt-picture: $(call results,mgt)/6_final.odb
 		-rd picture_width=900 \
 		-rd png_file=$(PROJECT)/runs/mgt_routed.png
 
-# Hand-off views of the routed top
-# The Liberty views are written one corner a session, as the partition's are.
-MGT_VIEWS := $(BUILD)/mgt/views
-.PHONY: mgt-views
-mgt-views: $(call results,mgt)/6_final.odb $(call results,mgt)/6_final.gds $(call results,resolver_partition)/6_final.odb
-	mkdir -p $(MGT_VIEWS)
-	for corner in slow fast; do \
-		$(call flow,mgt) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_views.tcl \
-			RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=6_final.odb VIEWS_DIR=$(MGT_VIEWS); \
+# Hand-off views of both levels and both revisions, in build/views/REVISION/LEVEL
+# Each holds GDS, LEF, Liberty at the slow, typical and fast corners, the routed netlist, SPEF for
+# each corner and the SDC of each mode. The Liberty views are written one corner a session, as the
+# partition's are. ASAP7 has one set of extraction rules, so the three SPEF files of a level hold
+# the same parasitics, from the flow's extraction of the final database. The partition's ECO
+# revision is its base database.
+HANDOFF := $(BUILD)/views
+HANDOFF_CORNERS := slow typ fast
+.PHONY: views mgt-views mgt-eco-views resolver_partition-handoff
+views: mgt-views mgt-eco-views resolver_partition-handoff
+
+# Copy a level's layout, netlist, parasitics and constraints: level, results folder, view folder, SDC files
+handoff_files = cp $(2)/6_final.gds $(3)/$(1).gds; \
+	cp $(2)/6_final.v $(3)/$(1).v; \
+	for corner in $(HANDOFF_CORNERS); do cp $(2)/6_final.spef $(3)/$(1)_$$corner.spef; done; \
+	cp $(4) $(3)/
+
+resolver_partition-handoff: $(PARTITION_VIEWS) $(call results,resolver_partition)/6_final.gds
+	for revision in base eco; do \
+		mkdir -p $(HANDOFF)/$$revision/resolver_partition; \
+		cp $(PARTITION_VIEWS) $(HANDOFF)/$$revision/resolver_partition/; \
+		$(call handoff_files,resolver_partition,$(call results,resolver_partition),$(HANDOFF)/$$revision/resolver_partition,$(PROJECT)/constraints/resolver_partition.func.sdc $(PROJECT)/constraints/resolver_partition.shift.sdc); \
 	done
-	cp $(call results,mgt)/6_final.gds $(MGT_VIEWS)/mgt.gds
-	cp $(call results,mgt)/6_final.v $(MGT_VIEWS)/mgt.v
-	cp $(call results,mgt)/6_final.spef $(MGT_VIEWS)/mgt.spef
-	cp $(call results,resolver_partition)/6_final.v $(MGT_VIEWS)/resolver_partition.v
-	cp $(call results,resolver_partition)/6_final.spef $(MGT_VIEWS)/resolver_partition.spef
-	cp $(PROJECT)/constraints/mgt.func.sdc $(PROJECT)/constraints/mgt.shift.sdc $(MGT_VIEWS)/
-	ls -l $(MGT_VIEWS)
+	ls -l $(HANDOFF)/*/resolver_partition
+
+mgt-views: $(call results,mgt)/6_final.odb $(call results,mgt)/6_final.gds
+	mkdir -p $(HANDOFF)/base/mgt
+	for corner in $(HANDOFF_CORNERS); do \
+		$(call flow,mgt) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_views.tcl \
+			RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=6_final.odb VIEWS_DIR=$(HANDOFF)/base/mgt; \
+	done
+	$(call handoff_files,mgt,$(call results,mgt),$(HANDOFF)/base/mgt,$(PROJECT)/constraints/mgt.func.sdc $(PROJECT)/constraints/mgt.shift.sdc)
+	ls -l $(HANDOFF)/base/mgt
+
+mgt-eco-views: $(call eco_results,mgt)/6_final.gds
+	mkdir -p $(HANDOFF)/eco/mgt
+	for corner in $(HANDOFF_CORNERS); do \
+		$(eco_flow) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_views.tcl \
+			RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=6_final.odb VIEWS_DIR=$(HANDOFF)/eco/mgt; \
+	done
+	$(call handoff_files,mgt,$(call eco_results,mgt),$(HANDOFF)/eco/mgt,$(PROJECT)/constraints/mgt_eco.func.sdc $(PROJECT)/constraints/mgt.func.sdc $(PROJECT)/constraints/mgt.shift.sdc)
+	ls -l $(HANDOFF)/eco/mgt
