@@ -41,6 +41,7 @@ help:
 	@echo "                            and STAGE one of synth, floorplan, global-place, place, cts, grt, route, finish"
 	@echo "make LEVEL-vt-repair        swap cells of the routed database to other threshold voltages, for slew, setup and hold"
 	@echo "make LEVEL-repair           repair slew and hold with new cells on the routed database"
+	@echo "make mgt-clock-trim         trim the routed top's clock: slow drivers, long nets, leaf and partition balance"
 	@echo "make resolver_partition-views"
 	@echo "                            write the partition's LEF and slow, fast and typical Liberty for the top"
 	@echo "make resolver_partition-picture"
@@ -60,8 +61,12 @@ help:
 	@echo "make flat-timing-case       show flat timing failing on a netlist its parasitics lack and on a tight budget"
 	@echo "make check-targets          the targets that signoff does not measure, on each final database"
 	@echo "make check-targets-case     show that check failing on a channel wider than 12 um"
-	@echo "make signoff                build every level to GDS, sign it off and run the project's own checks"
-	@echo "make mgt-eco                 build the top's ECO revision from its base routed database"
+	@echo "make signoff                build both revisions of every level to GDS, sign them off, run the project's"
+	@echo "                            own checks on both and write the hand-off views"
+	@echo "make mgt-eco                build the top's ECO revision from its base routed database"
+	@echo "make scan-shift-eco, check-targets-eco, flat-timing-eco"
+	@echo "                            the own checks on the ECO revision"
+	@echo "make views                  hand-off views of both levels and both revisions into build/views"
 	@echo "make check-eco-size         hold each level's ECO to 2% of its instances added or moved"
 	@echo "make check-eco-size-case    show that check failing on bad reports"
 
@@ -424,12 +429,16 @@ check-targets-case:
 # sign-off beside the top's flow, and the top's sign-off beside the checks on the routed levels.
 # Flat timing reads both levels' extracted parasitics from their sign-off runs, so it comes last.
 # It takes hours, so CI leaves it out.
+# The ECO revision follows: the top's ECO is built on the base's routed database beside the base's
+# checks, then signed off and checked like the base, and the hand-off views of both come last.
 SIGNOFF_GROUPS := resolver_partition-views \
 	"signoff-resolver_partition mgt-build" \
-	"signoff-mgt scan-shift scan-shift-case xcheck xcheck-case check-targets check-targets-case" \
-	"flat-timing flat-timing-case"
+	"signoff-mgt scan-shift scan-shift-case xcheck xcheck-case check-targets check-targets-case mgt-eco-build signoff-resolver_partition-eco" \
+	"flat-timing flat-timing-case signoff-mgt-eco scan-shift-eco check-targets-eco" \
+	"flat-timing-eco check-eco-size views"
 SIGNOFF_STEPS := signoff-resolver_partition mgt-build signoff-mgt scan-shift scan-shift-case xcheck xcheck-case \
-	flat-timing flat-timing-case check-targets check-targets-case
+	flat-timing flat-timing-case check-targets check-targets-case mgt-eco-build signoff-resolver_partition-eco \
+	signoff-mgt-eco scan-shift-eco check-targets-eco flat-timing-eco
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
@@ -521,6 +530,25 @@ signoff-mgt-eco: $(call eco_results,mgt)/6_final.gds
 
 $(call eco_results,mgt)/6_final.gds:
 	$(MAKE) -j1 --no-print-directory mgt-eco
+
+.PHONY: mgt-eco-build scan-shift-eco check-targets-eco flat-timing-eco
+mgt-eco-build: $(call eco_results,mgt)/6_final.gds
+
+# The own checks on the ECO revision: the top's chains through its ECO netlist, its targets on its ECO
+# database (the partition's ECO revision is its base database, which the base's checks cover), and
+# flat timing across both levels' ECO sign-off netlists and parasitics under the ECO's budgets
+scan-shift-eco: $(call eco_results,mgt)/6_final.gds $(call results,resolver_partition)/6_final.odb
+	bash scripts/scan_shift.sh --level mgt --netlist $(call eco_results,mgt)/6_final.v \
+		--netlist $(call results,resolver_partition)/6_final.v --out $(BUILD)/scan_shift/mgt_eco
+
+check-targets-eco: $(call eco_results,mgt)/6_final.gds
+	$(MAKE) -j1 --no-print-directory check-targets LEVEL=mgt DATABASE=$(call eco_results,mgt)/6_final.odb
+
+flat-timing-eco:
+	bash scripts/flat_timing.sh --out $(BUILD)/flat_timing_eco --func-sdc constraints/mgt_eco.func.sdc \
+		--top-netlist build/signoff/mgt_eco/layout/final.v --top-spef build/signoff/mgt_eco/parasitics/CORNER.spef \
+		--partition-netlist build/signoff/resolver_partition_eco/layout/final.v \
+		--partition-spef build/signoff/resolver_partition_eco/parasitics/CORNER.spef
 
 # Cells added and moved by each level's ECO, against 2% of its instances
 # Each level's count comes from its base sign-off run, and the figures from its ECO sign-off run.

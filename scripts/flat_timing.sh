@@ -10,6 +10,7 @@ corners="slow fast"
 case_file=""
 budget_case=""
 slew_limit=""
+func_sdc=""
 top_netlist="build/signoff/mgt/layout/final.v"
 partition_netlist="build/signoff/resolver_partition/layout/final.v"
 top_spef="build/signoff/mgt/parasitics/CORNER.spef"
@@ -18,10 +19,11 @@ partition_spef="build/signoff/resolver_partition/parasitics/CORNER.spef"
 usage() {
   echo "usage: scripts/flat_timing.sh [--out DIR] [--modes LIST] [--corners LIST] [--case FILE]"
   echo "         [--top-netlist FILE] [--partition-netlist FILE] [--top-spef FILE] [--partition-spef FILE]"
-  echo "         [--budget-case FILE] [--slew-limit PS]"
+  echo "         [--budget-case FILE] [--slew-limit PS] [--func-sdc FILE]"
   echo "CORNER in a parasitics file name stands for the sign-off corner, SS or FF."
   echo "--budget-case adds constraints to the partition's own when its port budgets are read."
   echo "--slew-limit replaces the partition views' input slew limit, VIEW_INPUT_SLEW of its flow settings."
+  echo "--func-sdc replaces the top's functional constraints, constraints/mgt.func.sdc (the ECO revision's)."
 }
 
 # Read the options
@@ -42,6 +44,7 @@ while [ $# -gt 0 ]; do
     --case) case_file=$2 ;;
     --budget-case) budget_case=$2 ;;
     --slew-limit) slew_limit=$2 ;;
+    --func-sdc) func_sdc=$2 ;;
     --top-netlist) top_netlist=$2 ;;
     --partition-netlist) partition_netlist=$2 ;;
     --top-spef) top_spef=$2 ;;
@@ -62,7 +65,7 @@ for tool in sta timeout stdbuf; do
     exit 1
   fi
 done
-for file in "$top_netlist" "$partition_netlist" ${case_file:+"$case_file"} ${budget_case:+"$budget_case"}; do
+for file in "$top_netlist" "$partition_netlist" ${case_file:+"$case_file"} ${budget_case:+"$budget_case"} ${func_sdc:+"$func_sdc"}; do
   if [ ! -f "$file" ]; then
     echo "flat_timing: missing $file"
     exit 1
@@ -104,6 +107,7 @@ for mode in $modes; do
       FLAT_TOP_NETLIST="$top_netlist" FLAT_PARTITION_NETLIST="$partition_netlist" \
       FLAT_TOP_SPEF="${top_spef//CORNER/$tag}" FLAT_PARTITION_SPEF="${partition_spef//CORNER/$tag}" \
       ${case_file:+FLAT_CASE="$case_file"} ${budget_case:+FLAT_BUDGET_CASE="$budget_case"} \
+      ${func_sdc:+FLAT_FUNC_SDC="$func_sdc"} \
       FLAT_SLEW_LIMIT="$slew_limit" FLAT_BUDGET_TABLE="$out/${mode}_${corner}_budgets.txt" \
       timeout 3600 stdbuf -oL sta -no_init -no_splash -exit scripts/flat_timing.tcl > "$log" 2>&1 &
     run_pid=$!

@@ -38,6 +38,10 @@ if {![dict exists $corner_tags $corner]} {
 }
 set tag [dict get $corner_tags $corner]
 set sdc $project/constraints/mgt.$mode.sdc
+# The ECO revision's functional constraints replace the base's where FLAT_FUNC_SDC names them
+if {$mode eq "func" && [info exists ::env(FLAT_FUNC_SDC)] && $::env(FLAT_FUNC_SDC) ne ""} {
+  set sdc [file normalize $::env(FLAT_FUNC_SDC)]
+}
 if {![file readable $sdc]} {
   error "flat_timing: no constraints for mode $mode ($sdc)"
 }
