@@ -162,7 +162,8 @@ ROUTE_REPAIR_LEVELS := resolver_partition mgt
 # In mgt-signoff-6 the top's port registers spread 87.8 ps about their mean, and the partitions came
 # 81 ps after the top's registers, against 26 ps and 10 ps on the estimates that built and balanced
 # the tree.
-CLOCK_TRIM_LEVELS := mgt
+# It is off (CLOCK_TRIM in flow/mgt/config.mk): its first routed trial left the skew wider.
+CLOCK_TRIM_LEVELS :=
 
 clock_slew = $(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=4_2_clock_slew \
 		CORNERS=typ CLOCK_SLEW_SOURCE=4_cts.odb

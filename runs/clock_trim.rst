@@ -72,3 +72,12 @@ Each trial ran on a copy of ``mgt-route-6``'s routed database, at 8 threads.
   their neighbours') stopped after 33 minutes with ``DRT-1231`` on
   ``u_quantizer.level_values[51]``'s scan enable pin; the second try, with a
   free site beside each new cell, is recorded below.
+  The second try's route took 60 minutes at 8 threads beside another
+  level's flow (17,125 violations after the first pass, 0 after the ninth),
+  and its session wrote the trimmed database, then stopped with ``invalid
+  command name "wire"`` at line 478 of a script of 477 lines. OpenROAD reads
+  its main script as it runs it: the script had been edited during the run
+  (the hold repair was added), and the session went on at its old offset in
+  the new text, in the middle of a comment. The database was complete (853
+  trim buffers, fill placed, every net routed). No script of a running flow
+  session is edited since.

@@ -51,6 +51,13 @@ proc arrival {pin} {
 # Extraction reorders the database's wires, which then lose the router's patches, so this session
 # writes only the parasitics, and the trim sessions read them without extracting.
 set step $::env(TRIM_STEP)
+# The trim is off unless CLOCK_TRIM is 1: on mgt-route-6 its balance, computed on the routed wires with
+# the edited nets unextracted, left the routed registers further from their mean than before
+# (mgt-trim-5: 448 registers beyond 45 ps of the mean, against 329; see the run record).
+if {![env_var_equals CLOCK_TRIM 1]} {
+  puts "Clock trim: off (CLOCK_TRIM is not 1), the routed database stays as it was"
+  exit
+}
 set spef $::env(RESULTS_DIR)/5_4_clock_trim.spef
 if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 X

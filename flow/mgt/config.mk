@@ -133,6 +133,12 @@ export ECO_FULL_ROUTE = 1
 # A clock buffer whose loads see more slew than this is sized up; a leaf of registers or a partition
 # more than the window before the registers' mean arrival is delayed by stages of about the stage
 # delay (a BUFx12 beside its load, about 15 ps when its new net is not yet extracted), and a partition after it loses one of its delay stages.
+# Off: in mgt-trim-5 the trimmed top's routed registers spread further about their mean than before
+# (probe on its extraction: 603 to 818 ps about 664 ps, 448 registers beyond 45 ps, against 329 of
+# mgt-signoff-6's port registers), because the new and edited clock nets, unextracted when the
+# rounds judged them, came out up to 100 ps slower when routed (pipe 2's mask leaves, the spare
+# gates' leaves). The script stays for a trim that extracts between rounds.
+export CLOCK_TRIM = 0
 export CLOCK_TRIM_CLOCK = core_clk
 export CLOCK_TRIM_SLEW = 250
 # A clock net whose farthest load sees more wire delay than this gets a buffer beside its far loads.
