@@ -1017,7 +1017,11 @@ with clock wires estimated as M5. The scripts add three things to it.
   50 ps later than the partitions' at the slow corner. Before the repairs at
   global route, delay buffers therefore go ahead of each partition pin, or
   ahead of the top's tree, until the two arrivals are again within half a
-  stage.
+  stage. Routed, the top's registers came out near the placement estimate
+  (645 ps against 629 ps in ``mgt-signoff-6``; 764 ps on the global routes),
+  so the global-route estimate is pessimistic for the top's tree by about
+  120 ps, and the partitions' registers, delayed to match it, came 81 ps
+  after the top's. This stays open under the port budgets (see the README).
 * Leaf reach. Each top register stands within 30 um of its leaf buffer. A
   register farther away gets a buffer of its own, one for the far registers
   west of the leaf buffer and one for those east of it, fed from the leaf
@@ -1032,15 +1036,19 @@ with clock wires estimated as M5. The scripts add three things to it.
   against 62 estimated), so their mask registers came 46 and 73 ps after the
   mean, and the global-route estimate put the top's registers 120 ps later
   than routing did, so that the partitions, delayed to match it, came 81 ps
-  late. After detailed routing, on the extracted wires at the slow corner, the
-  top's route stage therefore sizes up each clock buffer whose loads see more
+  late. The clock trim (``flow/mgt/clock_trim.tcl``), run after detailed routing
+  on the extracted wires at the slow corner, sizes up each clock buffer whose loads see more
   than 250 ps of slew, gives the far loads of a clock net with more than 60 ps
   of wire to its farthest load a buffer of their own, and then, in rounds,
   takes out a delay buffer of the tree builder above leaves that are late on
   average, delays each leaf more than 20 ps before the target (the mean, or
   the latest leaf less 30 ps where that is later) by clock buffers ahead of
   its driver, and delays or advances each partition by a stage ahead of its
-  pin. Hold is repaired, and the design is routed again.
+  pin. Hold is repaired, and the design is routed again. The trim is off
+  (``CLOCK_TRIM``): in its routed trial ``mgt-trim-5`` the new and edited
+  clock nets, which its rounds judged before they were extracted, came out up
+  to 100 ps slower, and the registers spread from 603 to 818 ps, wider than
+  before. A trim that extracts between rounds is the next step.
 * Hold repair after the tree and at global route may use the delay cells
   ``HB1xp67`` to ``HB4xp67``, because the SRAM inputs need about 50 ps of hold
   at every corner.
