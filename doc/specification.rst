@@ -1021,7 +1021,7 @@ with clock wires estimated as M5. The scripts add three things to it.
   (645 ps against 629 ps in ``mgt-signoff-6``; 764 ps on the global routes),
   so the global-route estimate is pessimistic for the top's tree by about
   120 ps, and the partitions' registers, delayed to match it, came 81 ps
-  after the top's. This stays open under the port budgets (see the README).
+  after the top's. This stays open.
 * Leaf reach. Each top register stands within 30 um of its leaf buffer. A
   register farther away gets a buffer of its own, one for the far registers
   west of the leaf buffer and one for those east of it, fed from the leaf
