@@ -101,3 +101,9 @@ signoff-13,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,SIGNOFF PASS in mak
 mgt-signoff-6,mgt,sign-off,13.6,0,1.6,,0,3411.9,,SIGNOFF FAIL in make signoff at 74b593b on mgt-route-6: setup and hold met in both modes at every corner; open: port-register skew 87.8 ps (329 of 1071 over) and 6 clock buffer inputs over 0.32 ns (0.347 ns); failed: a stale pending hold row and the record (old RTL's figures); TT clock slew 32.0 ps; IR 1.49%; 242.4 mW; partition_signed_off_top_routed.rst
 flat-6,mgt,flat timing,13.6,0,1.6,,,,,make flat-timing in make signoff on route-11 and mgt-route-6: setup and hold met in both modes at SS and FF; budget table failed with 292 pins over their budget (worst -170.5 ps on u_partition0 mask_tag[4]) and 7 inputs over 100 ps of slew (116.2 ps); partition_signed_off_top_routed.rst
 mgt-record-1,mgt,sign-off,,,,,,,,signoff run --record --only on mgt-route-6 (size placement power slack routing structure design then constrained slack) to renew runs/signoff.csv's top figures for the new RTL; no sign-off; partition_signed_off_top_routed.rst
+mgt-trim-1,mgt,clock trim,,,,,,,,on a copy of mgt-route-6: early leaves delayed by stages ahead of their driver in six rounds (leaves 557-723 ps to 592-723 ps; 380 buffers); stopped by hand in its detailed route; clock_trim.rst
+mgt-trim-2,mgt,clock trim,,,,,,,,nearest delay buffer above each late leaf taken out as well; the rounds swung (leaves down to 487 ps) and ended at 600-692 ps with 515 buffers; stopped by hand; clock_trim.rst
+mgt-trim-3,mgt,clock trim,,,,,,,,delay buffers taken out only above leaves late on average and the target raised to the latest leaf less 30 ps; pipe 2's late mask leaves held the target up and 1295 buffers went in; stopped by hand; clock_trim.rst
+mgt-trim-4,mgt,clock trim,,,,,,,,structure step alone (2 clock buffers sized up; 3 far-load buffers); incremental route of 110 nets stopped with DRT-1231 on a scan enable pin in its second pass; clock_trim.rst
+mgt-trim-5,mgt,clock trim,,,,,0,,,structure and balance (856 buffers added; 14 taken out; leaves 646.8-696.7 ps about 663.7 ps as judged); second try routed in 60 min to 0 violations; probe on its extraction: registers 603-818 ps about 664 ps with 448 beyond 45 ps (worse than mgt-route-6); its route repair was stopped by hand; the trim is off since; clock_trim.rst
+route-12,resolver_partition,route,,,,,0,,,clean build at 863e668 from an empty folder (synthesis 01:12 to views 02:40 at 8 threads); netlists identical to route-11; clock_trim.rst

@@ -13,8 +13,22 @@ set block [ord::get_db_block]
 
 # Route the unrouted nets around the others' wires
 # The router keeps every net that still has wires for its first three passes.
+# Where ECO_FULL_ROUTE is 1, every net is routed afresh, since the router's incremental runs on the
+# top stopped with DRT-1231 on g_pipe[1].u_mask.mask_links[21]'s scan enable pin, which no edit
+# had touched (mgt-trim-4 and the first ECO trial, mgt-eco-1), while its whole routes never did.
 proc route_again {} {
   set start [clock seconds]
+  if {[env_var_equals ECO_FULL_ROUTE 1]} {
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "ECO: every net routed again ($destroyed wires destroyed)"
+    global_route -congestion_report_file $::env(REPORTS_DIR)/5_6_eco_congestion.rpt
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_drc.rpt -verbose 1
   puts "ECO: detailed routing took [expr {([clock seconds] - $start + 30) / 60}] min"
   if {![design_is_routed]} {
