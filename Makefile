@@ -23,12 +23,16 @@ VIEW_STAGE ?= 6_final
 # DFFHQx4 has no scan twin, and no scan flop has an asynchronous reset.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7* DFFASRHQNx1_ASAP7*
 
+# The top reads the partition's views and GDS from this build folder, also where BUILD names another
+# (a clean build in another folder read them from the work tree's own build folder otherwise).
 flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/$(1) \
 	FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	PARTITION_VIEWS=$(BUILD)/resolver_partition/views \
+	PARTITION_GDS=$(BUILD)/resolver_partition/results/asap7/resolver_partition/$(VARIANT)/6_final.gds \
 	$(if $(RESOLVERS),RESOLVERS=$(RESOLVERS))
 results = $(BUILD)/$(1)/results/asap7/$(1)/$(VARIANT)
 logs = $(BUILD)/$(1)/logs/asap7/$(1)/$(VARIANT)
