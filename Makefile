@@ -519,11 +519,13 @@ mgt-eco: $(call results,mgt)/6_final.odb $(call results,resolver_partition)/6_fi
 	$(eco_flow) do-gds
 
 # The top alone meets the ECO's budgets, so the partition's ECO revision is its base database.
+# The files are copies, since sign-off's frozen comparison refuses a start that is the final layout itself.
 resolver_partition-eco: $(call results,resolver_partition)/6_final.gds
 	@echo "resolver_partition-eco: the top alone meets the ECO's budgets, so the partition's ECO revision is its base database"
 	mkdir -p $(call eco_results,resolver_partition)
 	for file in 1_2_yosys.v 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.def; do \
-		ln -sfn ../$(VARIANT)/$$file $(call eco_results,resolver_partition)/$$file; \
+		rm -f $(call eco_results,resolver_partition)/$$file; \
+		cp $(call results,resolver_partition)/$$file $(call eco_results,resolver_partition)/$$file; \
 	done
 	ls -l $(call eco_results,resolver_partition)
 

@@ -107,3 +107,8 @@ mgt-trim-3,mgt,clock trim,,,,,,,,delay buffers taken out only above leaves late 
 mgt-trim-4,mgt,clock trim,,,,,,,,structure step alone (2 clock buffers sized up; 3 far-load buffers); incremental route of 110 nets stopped with DRT-1231 on a scan enable pin in its second pass; clock_trim.rst
 mgt-trim-5,mgt,clock trim,,,,,0,,,structure and balance (856 buffers added; 14 taken out; leaves 646.8-696.7 ps about 663.7 ps as judged); second try routed in 60 min to 0 violations; probe on its extraction: registers 603-818 ps about 664 ps with 448 beyond 45 ps (worse than mgt-route-6); its route repair was stopped by hand; the trim is off since; clock_trim.rst
 route-12,resolver_partition,route,,,,,0,,,clean build at 863e668 from an empty folder (synthesis 01:12 to views 02:40 at 8 threads); netlists identical to route-11; clock_trim.rst
+mgt-route-7,mgt,route,-100.5,,-54.9,0,0,3343.5,22255,clean build at 3e43aec (synthesis 02:36 to GDS 04:57 at 8 threads); tree 629.7 ps on placement and 751.4 ps on the global routes (partitions delayed 5 stages); detailed route 41 min; clock trim off; repair after routing added 16 cells and routed every net afresh to 0 violations; read the older partition's views and GDS from the work tree's build folder; figures from mgt-signoff-7; clean_build.rst
+signoff-14,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,SIGNOFF PASS in make signoff at 638cc13 on route-12 (same figures as signoff-13); clean_build.rst
+mgt-signoff-7,mgt,sign-off,-100.5,-1497,-54.9,,0,3343.5,,SIGNOFF FAIL in make signoff at 638cc13 on mgt-route-7: setup 52 endpoints; hold 214 at FF; port skew 172.3 ps (202 of 1071 over; mean 791.4 ps); 55 slew pins (0.465 ns); LVS and DRC cell comparison on the older partition layout; record figures changed; TT clock slew 38.2 ps; IR 1.49%; 241.7 mW; clean_build.rst
+mgt-lvs-1,mgt,sign-off,,,,,,,,mgt-route-7's GDS merged again with route-12's layout; signoff --only lvs PASS 7 of 7; clean_build.rst
+mgt-eco-1,mgt,eco,,,,,,,,make mgt-eco on mgt-route-6 (6 threads): the pin move's incremental route stopped with DRT-1231 on g_pipe[1].u_mask.mask_links[21]'s scan enable pin; the ECO now routes every net afresh; clean_build.rst

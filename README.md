@@ -7,127 +7,146 @@ to seven destination devices from an eight-bank group table, picks one live,
 least-loaded link for each device in five resolvers per pipe, and returns the
 OR of the picks as a 128-bit output-link mask. It is built in ASAP7 for
 1.1 GHz at the slow corner (SS, 0.63 V, 100 C) as a top level, `mgt`, with
-four copies of one hardened partition, `resolver_partition`.
+four copies of one hardened partition, `resolver_partition`, in two
+revisions: the base, at the base port budgets, and the ECO revision, at the
+final mask and fill-level budgets with the fill pins moved 120 um east.
 
-![Routed resolver partition, run route-11](runs/resolver_partition_routed.png)
+![Routed top, run mgt-route-7](runs/mgt_routed.png)
 
-The picture shows the signed-off partition of run `route-11` (five
-reachability SRAMs in grey, cells coloured by threshold voltage, fill and taps
-left out); `runs/mgt_routed.png` shows the routed top of `mgt-route-6`
-(`make mgt-picture`).
+The routed top of `mgt-route-7` (`make mgt-picture`): the four partitions as
+their abstracts above the strip, the eight group-table banks in grey, cells
+coloured by threshold voltage. `runs/resolver_partition_routed.png` shows the
+routed partition.
 
-## Status
+## Status: not signed off, no release
 
-The figures below come from one `make signoff` run at commit `74b593b`
-(`signoff-13`, `mgt-signoff-6`, `flat-6`, 23:27 to 23:59 on this
-machine). The databases it read were not built from that one commit: the
-partition was built with the flow of `515c702` and repaired on its routed
-database with the scripts of `5f461fb`; the top's synthesis, floorplan and
-placement read partition views written before that repair, and its tree,
-global route and detailed route ran at `eea2bc5`, its Vt repair at `74b593b`.
-A clean build at one commit has not been run. The runs are recorded in
-`runs/partition_signed_off_top_routed.rst` and `runs/runs.csv`.
+**Release 1.0 has not been made.** The design is not signed off: the
+partition passes sign-off, the top does not, and the ECO revision has not
+been signed off. No commit is release 1.0.
 
-- **Partition: SIGNOFF PASS** (`signoff-13`, and `signoff-12` before it):
-  setup +15.6 ps at SS, hold +6.6 ps at FF, no slew pin over the limit
-  (0.314 ns at worst), TT clock slew 30.7 ps, port skew 25.5 ps, IR drop
-  0.30%, 46.0 mW. The 20 slew pins of `signoff-10` were one 48-load select
-  net that slowed in detailed routing; the route stage now ends with the
-  repair on the routed database, which put one buffer in it.
-- **Top: SIGNOFF FAIL** (`mgt-signoff-6`). Setup +13.6 ps at SS and hold
-  +1.6 ps at FF are met in both modes, TT clock slew is met (32.0 ps, none
-  over 60 ps), IR drop 1.49% and DRC, LVS, equivalence, bench, coverage and
-  mutants pass. Open under `signoff/pending`: port-register skew 87.8 ps
-  against 45.45 ps (329 of 1,071 port registers), and 6 clock buffer inputs
-  over 0.32 ns (0.347 ns at worst). The record check failed because
-  `runs/signoff.csv` still held the old RTL's figures; they were renewed
-  from this run with `--record`. The pending row for the old hold miss was
-  removed: it matched nothing.
-- **Flat timing** (`flat-6`): setup +13.6 ps and hold +3.0 ps at SS in
-  `func` across both levels, but the partition budget table fails: 292 pins
-  miss their budget (worst -170.5 ps on partition 0's `mask_tag[4]`
-  required time; request inputs arrive up to 106.4 ps late into partition
-  2), and 7 `link_live` inputs exceed the views' 100 ps slew (116.2 ps).
+The figures below come from one clean build and `make signoff` run, recorded
+in `runs/clean_build.rst`: both levels were built from an empty build folder
+at 8 threads, the partition from commit `863e668` (`route-12`) and the top
+from `3e43aec` (`mgt-route-7`), and `make signoff` ran at `638cc13`
+(`signoff-14`, `mgt-signoff-7`, `flat-7`). The files that changed between
+those commits and this one do not change what they build, with one
+exception: the top's build read the partition's views and GDS from the work
+tree's older build folder, whose partition (`route-11`) has the same
+netlists as `route-12` and views within 0.05 ps, but a routed layout of its
+own. The top's GDS was merged again with `route-12`'s layout, and LVS then
+passed (`mgt-lvs-1`); the make file now names the partition's files in the
+build folder that it uses.
+
+- **Partition: SIGNOFF PASS** (`signoff-14` on `route-12`): setup +15.6 ps
+  at SS, hold +6.6 ps at FF, slew within 0.32 ns, TT clock slew 30.7 ps,
+  port skew 25.5 ps, IR drop 0.30%, 46.0 mW. `route-12`'s netlists are
+  identical to `route-11`'s.
+- **Top: SIGNOFF FAIL** (`mgt-signoff-7` on `mgt-route-7`): setup -100.5 ps
+  at SS (52 endpoints, config decoder paths), hold -54.9 ps at FF (214
+  endpoints, lookup inputs into the skid buffers), port-register skew
+  172.3 ps against 45.45 ps, 55 pins over the 0.32 ns slew limit, and LVS
+  and DRC's cell comparison on the older partition layout (passed once merged
+  again). TT clock slew 38.2 ps, IR drop 1.49%, equivalence, bench, coverage
+  and mutants pass. The same flow had given `mgt-signoff-6` (setup +13.6 ps,
+  hold +1.6 ps, skew 87.8 ps, 6 slew pins) from a placement on older views:
+  the top's routed clock is not under control, and the result swings with
+  the placement.
+- **ECO revision**: built by `make signoff` on `mgt-route-7` (in progress at this commit; see below).
 - **Own checks**: scan shift through all 43 chains, the four-state reset
-  check, channels (11.90 um) and SLVT share (13.8% and 10.7%) pass; each
-  case check fails on its bad input as it must. Partition utilization is
-  44.8%, outside 46% within one point: the outline was fixed at RTL freeze
-  and the queue's dead fourth entry has been removed since.
-- **ECO revision**: its SDC, targets, sign-off configurations, top script and
-  size check are committed; `make mgt-eco` has not been run, and nothing of
-  the ECO is signed off.
+  check, channels and SLVT share (13.8% and 9.9%) pass, and each case check
+  fails on its bad input; partition utilization is 44.8% against 46% within
+  one point. Flat timing (`flat-7`) fails with the top's own setup and hold
+  misses and 110 partition pins over their budgets.
 
-The table below is from that run, except where a row names another.
+### Base revision
+
+From `make signoff` at `638cc13` on the clean build, except where a row
+names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 909 ps, setup met at SS with 5% OCV in every mode | +15.6 ps at SS in `func`; +4.12 ns in `shift` | `signoff-13` |
-| hold, partition | met at SS and FF | +6.6 ps at FF, +11.2 ps at SS, both modes | `signoff-13` |
-| core clock, top (partition views) | 909 ps, setup met at SS with 5% OCV in every mode | +13.6 ps at SS in `func` (a bank read into pipe 0's return register); +0.56 ns in `shift` | `mgt-signoff-6` |
-| hold, top | met at SS and FF | +1.6 ps at FF, +3.3 ps at SS, both modes | `mgt-signoff-6` |
-| flat timing, both levels | met, with every partition pin within its budget | setup +13.6 ps and hold +3.0 ps at SS in `func`; budget table: 292 pins miss (worst -170.5 ps, mask outputs' required time), 7 inputs over the 100 ps slew (116.2 ps) | `flat-6` |
+| core clock, partition | 909 ps, setup met at SS with 5% OCV in every mode | +15.6 ps at SS in `func` | `signoff-14` |
+| hold, partition | met at SS and FF | +6.6 ps at FF | `signoff-14` |
+| core clock, top (partition views) | 909 ps, setup met at SS with 5% OCV in every mode | -100.5 ps at SS in `func` (52 endpoints, `u_config.header[8]` to `bank_write_data[26]`); +0.53 ns in `shift` (missed) | `mgt-signoff-7` |
+| hold, top | met at SS and FF | -54.9 ps at FF (214 endpoints, `lookup_tag[9]` into pipe 1's skid buffer) (missed) | `mgt-signoff-7` |
+| flat timing, both levels | met, with every partition pin within its budget | setup -100.5 ps at SS and hold -54.9 ps at FF in `func` (the top's own misses); budget table: 110 pins miss (requests up to -133.9 ps, partition 3's `scan_out[0]` -161.0 ps, the reset -5.5 ps), 7 `link_live` inputs over the views' 100 ps slew (116.5 ps); masks within budget (missed) | `flat-7` |
 | lookups per 1,000 cycles | at least 4,000 | 4,000 | bench `+test=workload` |
 | two-pass lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `+test=workload` |
-| latency, one pass | at most 13 cycles | 13 | bench `+test=workload` |
-| latency, two passes | at most 14 cycles | 14 | bench `+test=workload` |
-| RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels (after the listed exclusions) | `signoff-13`, `mgt-signoff-6` |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 100% and 100%, top 100% and 100% | `signoff-13`, `mgt-signoff-6` |
-| gate-level runs (synthesized and final netlists) | pass | pass at both levels | `signoff-13`, `mgt-signoff-6` |
-| equivalence and RTL proof | pass | pass at both levels | `signoff-13`, `mgt-signoff-6` |
-| partition cells | 24,000 (estimate) | 22,215 synthesized; 28,907 instances in the flow's final report, fill left out | `signoff-13`, `route-11` |
-| partition utilization | 46% at the routed database, within one point | 44.8% (missed) | `make check-targets` on `route-11` |
-| partition core and die | fixed at RTL freeze | core 133.7 x 183.6 um (24,538 um2), die 135.7 x 185.9 um (25,223 um2) | `signoff-13` |
-| top core and die | about 2.2:1 | die 581.1 x 263.0 um (2.21:1, 152,847 um2), core 151,906 um2 | `mgt-signoff-6` |
-| channels between partitions | at most 12 um | 11.90 um | `make check-targets` on `mgt-route-6` |
-| SLVT share | at most 35% of cells | partition 13.8%, top 10.7% | `make check-targets` on `route-11`, `mgt-route-6` |
-| scan chains | at most about 600 flops, one clock each, pattern shifted through | 43 chains, 23,421 flops (one `link_clk` chain of 130); every chain passed | `make scan-shift` on `route-11`, `mgt-route-6` |
-| port budgets (lookups, masks, fill, config) | 45%, 45%, 40%, 50% | in the SDC; the `sdc` check passed at both levels | `signoff-13`, `mgt-signoff-6` |
-| port-register skew | within 45 ps of the mean (5%) | partition 25.5 ps; top 87.8 ps (329 of 1,071 over) | `signoff-13`, `mgt-signoff-6` |
-| signal slew | at most 320 ps (library) at every pin | partition: met (314 ps); top: 6 clock buffer inputs over, worst 347 ps | `signoff-13`, `mgt-signoff-6` |
-| clock slew | at most 60 ps at TT | partition 30.7 ps; top 32.0 ps | `signoff-13`, `mgt-signoff-6` |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.30%; top 1.49% VDD, 1.22% VSS | `signoff-13`, `mgt-signoff-6` |
-| power (workload) | none | partition 46.0 mW; whole design 242.4 mW | `signoff-13`, `mgt-signoff-6` |
-| DRC | no class beyond a stock block's | partition: none judged (33,497 markers in 13 stock classes, 54 of 266 windows); top: none judged (291,768 markers in 18 stock classes, 319 of 1,593 windows) | `signoff-13`, `mgt-signoff-6` |
-| LVS (metal traced to pins) | clean | pass at both levels | `signoff-13`, `mgt-signoff-6` |
-| ECO budgets (masks, fill) | 55%, 50% | not run | |
+| latency, one pass / two passes | at most 13 / 14 cycles | 13 / 14 | bench `+test=workload` |
+| RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels (after the listed exclusions) | `signoff-14`, `mgt-signoff-7` |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% at both levels | `signoff-14`, `mgt-signoff-7` |
+| gate-level runs, equivalence, RTL proof | pass | pass at both levels | `signoff-14`, `mgt-signoff-7` |
+| partition cells | 24,000 (estimate) | 22,215 synthesized | `signoff-14` |
+| partition utilization | 46% at the routed database, within one point | 44.8% (missed) | `make check-targets` on `route-12` |
+| partition core and die | fixed at RTL freeze, die at most 25,300 um2 | core 24,538 um2, die 25,223 um2 | `signoff-14` |
+| top core and die | about 2.2:1, die at most 153,300 um2 | die 581.1 x 263.0 um (2.21:1, 152,847 um2) | `mgt-signoff-7` |
+| channels between partitions | at most 12 um | 11.90 um | `make check-targets` on `mgt-route-7` |
+| SLVT share | at most 35% of cells | partition 13.8%, top 9.9% | `make check-targets` on `route-12`, `mgt-route-7` |
+| scan chains | at most about 600 flops, one clock each, pattern shifted through | 43 chains; every chain passed | `make scan-shift` on `route-12`, `mgt-route-7` |
+| port budgets (lookups, masks, fill, config) | 45%, 45%, 40%, 50% | in the SDC; the `sdc` check passed at both levels | `signoff-14`, `mgt-signoff-7` |
+| port-register skew | within 45.45 ps of the mean (5%) | partition 25.5 ps; top 172.3 ps (202 of 1,071 over) (missed) | `signoff-14`, `mgt-signoff-7` |
+| signal slew | at most 320 ps at every pin | partition met; top 55 pins over, worst 465 ps (missed) | `signoff-14`, `mgt-signoff-7` |
+| clock slew | at most 60 ps at TT | partition 30.7 ps; top 38.2 ps | `signoff-14`, `mgt-signoff-7` |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.30%; top 1.49% | `signoff-14`, `mgt-signoff-7` |
+| power (workload) | none | partition 46.0 mW; whole design 241.7 mW | `signoff-14`, `mgt-signoff-7` |
+| DRC | no class beyond a stock block's | partition: none judged; top: none judged (288,664 markers in 18 stock classes); the top's cell comparison failed on the older partition layout | `signoff-14`, `mgt-signoff-7` |
+| LVS (metal traced to pins) | clean | partition pass; top pass once merged with `route-12`'s layout | `signoff-14`, `mgt-lvs-1` |
+
+### ECO revision
+
+The ECO revision's targets are the base's, with masks at 55% (500 ps) and
+fill levels at 50% (455 ps) outside, the fill pins moved 120 um east, at most
+2% of each level's instances added or moved, and the clock tree, partitions
+and SRAMs frozen. The partition's ECO revision is its base database, signed
+off under its own configuration with the budgets that the top's ECO implies
+(unchanged).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| partition, ECO configuration | SIGNOFF PASS | ECO_PART | `signoff-eco-1` |
+| top ECO build | fill pins moved, budgets met, routed | ECO_BUILD | `mgt-eco-2` |
+| top, ECO configuration | SIGNOFF PASS | ECO_TOP | `mgt-signoff-eco-1` |
+| cells added or moved | at most 2% of each level | ECO_SIZE | `make check-eco-size` |
 
 ## Open items
 
-- **Top port-register skew** (`mgt-signoff-6`): 87.8 ps against 45.45 ps;
-  pipe 0's ingress registers are clocked earliest (557.2 ps against a mean of
-  645.0 ps at SS). It was 40.9 ps in `mgt-signoff-5`. Not traced; the
-  sibling buffers that the leaf reach bound and the gap split add beside a
-  leaf buffer, which the tree builder does not balance, are the first
-  suspect.
-- **Top slew on clock buffer inputs**: 6 pins up to 0.347 ns, five of them
-  on one net one level above the leaves of pipe 2's mask result clock gate,
-  which the gap split lengthened and the reach bound (leaf nets only) does
-  not cover, and one on the trunk behind a `BUFx16f` SLVT driver.
-- **Partition budgets at the top** (class 1): flat timing meets setup and
-  hold across both levels, but 292 partition pins miss the budgets that
-  the partition was signed off against: the mask outputs' required time
-  (worst -170.5 ps; the top spends more than the 45% outside that the
-  partition's 0.33 ns output budget leaves it), request inputs arriving up
-  to 106.4 ps late into partition 2, and `link_live` inputs at up to
-  116.2 ps of slew against the views' 100 ps.
-- **Top setup on the global routes**: `mgt-grt-21` ended at -64.9 ps on 12
-  endpoints (bank reads into the return registers, the config decoder's row
-  clock gate enable); detailed routing and the Vt repair took it to
-  +13.6 ps at sign-off. The top's registers are 764 ps down the tree on the
-  global routes against 629 ps on placement, which the partition balance
-  matches by delaying the partitions.
-- **Partition utilization** is 44.8%, outside 46% within one point. The
-  outline is fixed at RTL freeze, and the removal of the queue's fourth entry
-  took cells out since.
-- **Repair after routing**: the partition's route stage now runs it (one
-  buffer, three tries for `DRT-1231` on untouched scan enable pins, about
-  24 minutes of detailed routing over the whole partition). It has not been
-  run on a routed top.
-- **ECO revision**: `make mgt-eco` has not been run. The partition's ECO
-  configuration does not include an ECO targets file ahead of its limits.
-- **One-commit build**: the databases of this status were built across the
-  commits named above; a clean build and `make signoff` at one commit has
-  not been run.
+- **Top clock** (classes 3 and 4, `signoff/pending`): the tree is built and
+  balanced on estimates that its routed nets leave by up to 150 ps. Clock
+  nets that cross the bank row's band detour round the banks (`net13876`:
+  280 um routed where the placement estimate saw 155 um), and the
+  global-route estimate reads the top's tree about 120 ps slow, so the
+  partition balance there delays the partitions too far (81 ps after the
+  top's registers in `mgt-signoff-6`). A trim on the routed wires was tried
+  five times (`runs/clock_trim.rst`); judged before its own new nets were
+  extracted, it left the routed skew wider, and it is off. Three attempts
+  have missed, so port skew and slew stand in `signoff/pending` with these
+  figures. The next step is a trim that extracts between rounds and keeps
+  clock buffers out of the bank row's band.
+- **Top setup and hold** in `mgt-signoff-7` (-100.5 ps, -54.9 ps): not
+  pending; they follow the late routed clock (mean port-register arrival
+  791 ps against 630 ps on placement).
+- **Partition budgets at the top** (class 1): `flat-7` reads 110 pins over
+  budget: request inputs arrive up to 133.9 ps late into partition 0 (the
+  return registers' weak drivers, `SDFHx1` and `INVx1`, and the partitions'
+  clock pins spread from 711 to 867 ps of mean register arrival), partition
+  3's scan output is 161.0 ps late, and 7 `link_live` inputs see 116.5 ps of
+  slew against 100 ps. The mask outputs, 170.5 ps over in `flat-6`, are
+  within budget here: there the top's mask registers needed hold delay at FF
+  because the partitions' cell-only clock feed shrinks more from SS to FF
+  than the top's wire-heavy tree. The flow does not see these budgets: the
+  top is timed through the partition's views, whose slack the top spends.
+  Giving the top's flow the budgets as constraints on the partition pins is
+  the next step.
+- **Partition utilization** is 44.8%, outside 46% within one point: the
+  outline was fixed at RTL freeze and the queue's dead fourth entry has been
+  removed since.
+- **Repair after routing** (class 8) now ends the top's route stage as well
+  as the partition's. On the top, incremental routes of edits stopped with
+  `DRT-1231` on an untouched scan enable pin (`mgt-trim-4`, `mgt-eco-1`),
+  so top edits are routed afresh (`ECO_FULL_ROUTE`): about 40 minutes at 8
+  threads.
+- OpenROAD reads its main script as it runs it: a script edited during a
+  flow session breaks that session (`mgt-trim-5`).
 - The floorplan check's scan trace follows only buffers, takes the first flop
   at a fork, and accepts any output port as a chain's end. The scan shift
   simulation traces the chains fully.
@@ -164,13 +183,15 @@ It builds each level from its sources to GDS, writes the partition's views
 for the top, runs `signoff run` on both levels and then the project's own
 checks: the scan shift simulation, the four-state reset check, the flat
 timing run and the targets that `signoff` does not measure, each with the
-case that shows it failing. The partition's sign-off runs beside the top's
-flow, the top's beside the project's checks, and flat timing last, each step with its log in
-`build/signoff_steps/`. In the clean run of `runs/make_signoff.rst` the
-partition took 2 h 10 min to its views (detailed routing 1 h 32 min) and its
-sign-off 11 min; the top took 2 h 20 min from synthesis to GDS (detailed
-routing 1 h 17 min), its sign-off 36 min beside the other checks, and flat
-timing 12 min.
+case that shows it failing. It then builds the top's ECO revision on the
+base's routed database, signs off both levels' ECO revisions, runs the scan
+shift, targets and flat timing on the ECO revision, holds each ECO to 2% of
+its level's instances, and writes the hand-off views. Steps run in groups,
+each with its log in `build/signoff_steps/`. In the clean build of
+`runs/clean_build.rst` (8 threads, beside other runs) the partition took
+1 h 28 min to its views and its sign-off 6 min; the top took 2 h 21 min from
+synthesis to GDS (two whole detailed routes of 41 and about 40 minutes), its
+sign-off 25 min beside the other checks.
 
 | command | does |
 |---|---|
@@ -178,14 +199,17 @@ timing 12 min.
 | `make LEVEL-STAGE` | one stage of a level (`resolver_partition` or `mgt`; `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`) |
 | `make resolver_partition-views` | the partition's LEF and Liberty views for the top, one corner a session, from its final database |
 | `make LEVEL-vt-repair` | on the routed database, swaps the drivers of nets over the slew limit to SLVT and, where the level sets margins, repairs setup and hold by threshold voltage; the route stage also runs it |
-| `make LEVEL-repair` | repairs slew and hold with new cells on the routed database at the slow corner, then routes the touched nets, their neighbours' and, on `DRT-1231`, the stopped pin's net in a new try (the partition's route stage ends with it) |
+| `make LEVEL-repair` | repairs slew and hold with new cells on the routed database at the slow corner, then routes the touched nets, their neighbours' and, on `DRT-1231`, the stopped pin's net in a new try; the top routes every net afresh (`ECO_FULL_ROUTE`). Both levels' route stages end with it |
+| `make mgt-clock-trim` | the clock trim on the routed top (off, `CLOCK_TRIM`; see `runs/clock_trim.rst`) |
 | `make scan-shift` | shifts a pattern through every scan chain of both levels |
 | `make flat-timing` | times both levels flat in `sta` with their netlists and parasitics |
 | `make check-targets` | SLVT share, partition utilization and channel widths on the final databases |
 | `make check-floorplan` | the floorplan and scan check on the placed partition |
 | `make early` | `signoff run --early` on both levels |
 | `make mgt-bumps` | writes the top's bump feed points, `signoff/mgt.bumps.toml` |
-| `make mgt-views` | the top's hand-off views (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC) from its routed database |
+| `make mgt-eco` | the top's ECO revision, built on the base's routed database |
+| `make scan-shift-eco`, `make check-targets-eco`, `make flat-timing-eco`, `make check-eco-size` | the own checks on the ECO revision |
+| `make views` | hand-off views of both levels and both revisions in `build/views/REVISION/LEVEL`: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF for each corner (one extraction rule set, so the three hold the same parasitics), SDC for each mode |
 | `make resolver_partition-picture`, `make mgt-picture` | the layout pictures in `runs/`, drawn by KLayout from each level's final DEF |
 
 Make `build/` a link to a folder outside the work tree if you want results to
