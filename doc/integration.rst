@@ -240,9 +240,9 @@ or moves to 2% of the level's instances.
 Hand-off views
 --------------
 
-``make mgt-views`` writes these views of the base revision into
-``build/mgt/views`` from the routed database. The ECO revision has not been
-started.
+``make views`` writes the views of both levels and both revisions into
+``build/views/REVISION/LEVEL`` (``base`` and ``eco``; ``mgt`` and
+``resolver_partition``). ``make signoff`` ends with it.
 
 .. list-table::
    :header-rows: 1
@@ -250,18 +250,26 @@ started.
    * - view
      - contents
    * - GDS
-     - layout of the block with its partitions. The SRAMs are abstract
-       models with no layout, and their area is empty.
+     - layout of the level; the top's holds its partitions. The SRAMs are
+       abstract models with no layout, and their area is empty.
    * - LEF
-     - outline, pins and obstructions of ``mgt``
+     - outline, pins and obstructions of the level
    * - Liberty
-     - timing model of ``mgt`` at the slow and the fast corner
+     - timing model of the level at the slow, typical and fast corners, each
+       written in a session of its own
    * - netlist
-     - Verilog of ``mgt`` and ``resolver_partition`` after routing
+     - Verilog of the level after routing
    * - SPEF
-     - parasitics of each level from the flow's extraction, one file a level
+     - parasitics of the level for each corner, from the flow's extraction of
+       the final database. ASAP7 has one set of extraction rules, so the
+       three files hold the same parasitics.
    * - SDC
-     - constraints of ``mgt`` in functional and scan shift mode
+     - constraints of each mode (``func``, ``shift``); the top's ECO revision
+       adds ``mgt_eco.func.sdc``, which reads the base's and tightens the mask
+       and fill-level budgets
+
+The partition's ECO revision is its base database, so its two view folders
+hold the same files.
 
 The SRAM models have one typical corner only. Every timing figure through an
 SRAM, and every figure in the Liberty model that depends on one, is therefore
@@ -271,14 +279,14 @@ Each input of a Liberty model has one setup and one hold value. Setup is
 taken at an input slew of 200 ps and hold at no slew, which bounds both for
 any slew up to 200 ps, and every data input carries a 200 ps transition
 limit. Keep the slew at each input within it, as the top does at every
-partition pin. Views written before this rule (from ``mgt-route-3``) took
-both values at no slew. For the partition's inputs that read setup up to
-96 ps too well at 300 ps of slew.
+partition pin.
 
 Status
 ------
 
-In the base revision the partition is signed off and the top is not: its
-last sign-off run (``mgt-signoff-5``) misses hold by 5.4 ps at the fast
-corner, the slew limit on 16 pins and the clock slew limit on 32 clock pins.
-No view of the top is signed off. The ECO revision has not been started.
+Nothing here is signed off as a release. In the base revision the partition
+passes sign-off and the top does not: its last clean build misses setup by
+100.5 ps and hold by 54.9 ps, port-register skew by 127 ps and the slew
+limit on 55 pins. ``make signoff`` builds the ECO revision on that base; no
+sign-off of the ECO revision has passed. The repository's status table gives
+each figure with its run.
