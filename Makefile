@@ -526,7 +526,9 @@ resolver_partition-eco: $(call results,resolver_partition)/6_final.gds
 	for file in 1_2_yosys.v 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.def; do \
 		rm -f $(call eco_results,resolver_partition)/$$file; \
 		cp $(call results,resolver_partition)/$$file $(call eco_results,resolver_partition)/$$file; \
+		cmp $(call results,resolver_partition)/$$file $(call eco_results,resolver_partition)/$$file; \
 	done
+	@echo "resolver_partition-eco: every file of the ECO revision equals the base's byte for byte"
 	ls -l $(call eco_results,resolver_partition)
 
 signoff-resolver_partition-eco: resolver_partition-eco

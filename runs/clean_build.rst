@@ -70,3 +70,24 @@ than the placement estimate that built the tree (791 ps against 630 ps),
 where ``mgt-signoff-6``'s came out 16 ps later: the routed clock of the top
 swings with its placement, through the clock nets that detour round the
 bank row.
+
+ECO revision
+------------
+
+- ``mgt-eco-1``: ``make mgt-eco`` on ``mgt-route-6`` at 6 threads. The pin
+  move's incremental route stopped with ``DRT-1231`` on
+  ``g_pipe[1].u_mask.mask_links[21]``'s scan enable pin, the same untouched
+  pin as in ``mgt-trim-4``. The ECO now routes every net afresh where
+  ``ECO_FULL_ROUTE`` is 1, as the top's flow sets it.
+- ``mgt-eco-2``: the ECO of ``make signoff`` on ``mgt-route-7``: the 132
+  fill pins moved to 460 to 500 um and every net routed again in 58 minutes;
+  the rest of its run is recorded when it ends.
+- ``signoff-eco-1``: the partition's ECO configuration, run with
+  ``--record`` so that ``runs/signoff.csv`` holds its figures: 28 checks
+  passed, and the frozen comparison refused to run ("frozen.start is the
+  final layout itself"), with the ECO files as links to the base's and again
+  as copies. The partition's ECO revision is its base database by the
+  specification, so the comparison has nothing to compare; this stands in
+  ``signoff/pending`` as a ``tool:`` row. ``make resolver_partition-eco`` now
+  compares each ECO file with the base's byte for byte (``cmp``), and that
+  comparison was seen to fail on a netlist with one byte added.

@@ -112,3 +112,5 @@ signoff-14,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,SIGNOFF PASS in mak
 mgt-signoff-7,mgt,sign-off,-100.5,-1497,-54.9,,0,3343.5,,SIGNOFF FAIL in make signoff at 638cc13 on mgt-route-7: setup 52 endpoints; hold 214 at FF; port skew 172.3 ps (202 of 1071 over; mean 791.4 ps); 55 slew pins (0.465 ns); LVS and DRC cell comparison on the older partition layout; record figures changed; TT clock slew 38.2 ps; IR 1.49%; 241.7 mW; clean_build.rst
 mgt-lvs-1,mgt,sign-off,,,,,,,,mgt-route-7's GDS merged again with route-12's layout; signoff --only lvs PASS 7 of 7; clean_build.rst
 mgt-eco-1,mgt,eco,,,,,,,,make mgt-eco on mgt-route-6 (6 threads): the pin move's incremental route stopped with DRT-1231 on g_pipe[1].u_mask.mask_links[21]'s scan enable pin; the ECO now routes every net afresh; clean_build.rst
+signoff-eco-1,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,resolver_partition_eco.toml with --record on route-12's copies: 28 passed; frozen refused (start is the final layout itself; tool row in pending); clean_build.rst
+mgt-eco-2,mgt,eco,,,,,,,,make mgt-eco in make signoff on mgt-route-7: fill pins moved and every net routed again in 58 min; running at this record; clean_build.rst

@@ -34,3 +34,20 @@ resolver_partition,setup_slack_ns,0.00644
 resolver_partition,synth_cells,22321
 resolver_partition,timed_endpoints,22176
 resolver_partition,wire_length_um,312587
+resolver_partition_eco,bench_cycles,14301
+resolver_partition_eco,bench_latency_cycles,13
+resolver_partition_eco,bench_lookups_per_kcycle,4000
+resolver_partition_eco,bench_wide_latency_cycles,14
+resolver_partition_eco,bench_wide_lookups_per_kcycle,2000
+resolver_partition_eco,cell_area_um2,3894.1
+resolver_partition_eco,core_area_um2,24538.1
+resolver_partition_eco,die_area_um2,25223.3
+resolver_partition_eco,excepted_endpoints,0
+resolver_partition_eco,exceptions,2
+resolver_partition_eco,hold_slack_ns,0.006644
+resolver_partition_eco,period_ns,0.909
+resolver_partition_eco,power_mw,46.0228
+resolver_partition_eco,setup_slack_ns,0.015594
+resolver_partition_eco,synth_cells,22215
+resolver_partition_eco,timed_endpoints,21864
+resolver_partition_eco,wire_length_um,311939

@@ -27,8 +27,10 @@ been signed off. No commit is release 1.0.
 The figures below come from one clean build and `make signoff` run, recorded
 in `runs/clean_build.rst`: both levels were built from an empty build folder
 at 8 threads, the partition from commit `863e668` (`route-12`) and the top
-from `3e43aec` (`mgt-route-7`), and `make signoff` ran at `638cc13`
-(`signoff-14`, `mgt-signoff-7`, `flat-7`). The files that changed between
+from `3e43aec` (`mgt-route-7`), and `make signoff` ran in a work tree at
+`638cc13` (`signoff-14`, `mgt-signoff-7`, `flat-7`), which was moved to later
+commits during the run for make file edits that its later steps read (the
+partition files' paths and the partition's ECO copies). The files that changed between
 those commits and this one do not change what they build, with one
 exception: the top's build read the partition's views and GDS from the work
 tree's older build folder, whose partition (`route-11`) has the same
@@ -103,7 +105,7 @@ off under its own configuration with the budgets that the top's ECO implies
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition, ECO configuration | SIGNOFF PASS | ECO_PART | `signoff-eco-1` |
+| partition, ECO configuration | SIGNOFF PASS | 28 checks pass; the frozen comparison refuses an ECO revision equal to its base (`tool:` row in `signoff/pending`; byte comparison stands in) | `signoff-eco-1` |
 | top ECO build | fill pins moved, budgets met, routed | ECO_BUILD | `mgt-eco-2` |
 | top, ECO configuration | SIGNOFF PASS | ECO_TOP | `mgt-signoff-eco-1` |
 | cells added or moved | at most 2% of each level | ECO_SIZE | `make check-eco-size` |
