@@ -47,13 +47,20 @@ build folder that it uses.
   at SS (52 endpoints, config decoder paths), hold -54.9 ps at FF (214
   endpoints, lookup inputs into the skid buffers), port-register skew
   172.3 ps against 45.45 ps, 55 pins over the 0.32 ns slew limit, and LVS
-  and DRC's cell comparison on the older partition layout (passed once merged
-  again). TT clock slew 38.2 ps, IR drop 1.49%, equivalence, bench, coverage
+  and DRC's cell comparison failed on the older partition layout (LVS passed
+  once the GDS was merged again with `route-12`'s; DRC was not run again). TT clock slew 38.2 ps, IR drop 1.49%, equivalence, bench, coverage
   and mutants pass. The same flow had given `mgt-signoff-6` (setup +13.6 ps,
   hold +1.6 ps, skew 87.8 ps, 6 slew pins) from a placement on older views:
   the top's routed clock is not under control, and the result swings with
   the placement.
-- **ECO revision**: built by `make signoff` on `mgt-route-7` (in progress at this commit; see below).
+- **ECO revision**: `make signoff` was building the top's ECO on
+  `mgt-route-7` at this commit (`mgt-eco-2`): the fill pins moved and every
+  net routed again in 58 minutes; before its repair the masks met their 55%
+  budget (+91.5 ps at SS) and the fill-level inputs missed their 50% budget
+  by up to 127.7 ps (129 of 132 paths). The partition's ECO configuration
+  passes 28 checks; its frozen comparison refuses an ECO revision equal to
+  the base (a `tool:` row in `signoff/pending`). Nothing of the ECO revision
+  is signed off.
 - **Own checks**: scan shift through all 43 chains, the four-state reset
   check, channels and SLVT share (13.8% and 9.9%) pass, and each case check
   fails on its bad input; partition utilization is 44.8% against 46% within
@@ -106,9 +113,9 @@ off under its own configuration with the budgets that the top's ECO implies
 | target | specification | measured | run |
 |---|---|---|---|
 | partition, ECO configuration | SIGNOFF PASS | 28 checks pass; the frozen comparison refuses an ECO revision equal to its base (`tool:` row in `signoff/pending`; byte comparison stands in) | `signoff-eco-1` |
-| top ECO build | fill pins moved, budgets met, routed | ECO_BUILD | `mgt-eco-2` |
-| top, ECO configuration | SIGNOFF PASS | ECO_TOP | `mgt-signoff-eco-1` |
-| cells added or moved | at most 2% of each level | ECO_SIZE | `make check-eco-size` |
+| top ECO build | fill pins moved, budgets met, routed | fill pins moved and every net routed again in 58 min; masks +91.5 ps, fill levels -127.7 ps before its repair, which was running at this commit | `mgt-eco-2` |
+| top, ECO configuration | SIGNOFF PASS | not run at this commit | `mgt-signoff-eco-1` |
+| cells added or moved | at most 2% of each level | not run at this commit | `make check-eco-size` |
 
 ## Open items
 
