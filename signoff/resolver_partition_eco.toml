@@ -9,8 +9,10 @@ synth = "build/resolver_partition/results/asap7/resolver_partition/base/1_2_yosy
 odb = "build/resolver_partition/results/asap7/resolver_partition/eco/6_final.odb"
 gds = "build/resolver_partition/results/asap7/resolver_partition/eco/6_final.gds"
 
+# The comparison starts from the base's final database as the flow wrote it in DEF: given the same
+# .odb file as its start and its layout, the check refuses to run.
 [frozen]
-start = "build/resolver_partition/results/asap7/resolver_partition/base/6_final.odb"
+start = "build/resolver_partition/results/asap7/resolver_partition/base/6_final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
 
