@@ -508,7 +508,7 @@ mgt-eco: $(call results,mgt)/6_final.odb $(call results,resolver_partition)/6_fi
 	$(eco_flow) run RUN_SCRIPT=$(PROJECT)/flow/scripts/vt_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_vt_find \
 		CORNERS=slow VT_STEP=find VT_SOURCE=5_route.odb
 	$(eco_flow) run RUN_SCRIPT=$(PROJECT)/flow/scripts/vt_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_vt_swap \
-		CORNERS=slow VT_STEP=swap VT_SOURCE=5_route.odb VT_TARGET=5_route.odb
+		CORNERS=slow VT_STEP=swap VT_SOURCE=5_route.odb VT_TARGET=5_route.odb VT_CLOCK_FROZEN=1
 	@echo "mgt-eco: repair with new cells where a mask or fill path still misses"
 	$(eco_flow) run RUN_SCRIPT=$(PROJECT)/flow/mgt/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_extract \
 		CORNERS=slow ECO_STEP=extract
@@ -519,7 +519,7 @@ mgt-eco: $(call results,mgt)/6_final.odb $(call results,resolver_partition)/6_fi
 	$(eco_flow) do-gds
 
 # The top alone meets the ECO's budgets, so the partition's ECO revision is its base database.
-# The files are copies, since sign-off's frozen comparison refuses a start that is the final layout itself.
+# The files are copies, and sign-off's frozen comparison starts from the base's DEF.
 resolver_partition-eco: $(call results,resolver_partition)/6_final.gds
 	@echo "resolver_partition-eco: the top alone meets the ECO's budgets, so the partition's ECO revision is its base database"
 	mkdir -p $(call eco_results,resolver_partition)

@@ -86,6 +86,10 @@ foreach entry [split [string trim $drivers] "\n"] {
     error "Vt repair: no instance $name"
   }
   set master [[$inst getMaster] getName]
+  if {[env_var_equals VT_CLOCK_FROZEN 1] && [get_property [get_pins -of_objects [get_cells $name] -filter "direction == output"] clocks] ne ""} {
+    puts "Vt repair: $name ($master) drives a clock net of the frozen tree, for $pin"
+    continue
+  }
   if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> cell]} {
     puts "Vt repair: $name ($master) has no faster twin, for $pin"
     continue
@@ -118,11 +122,17 @@ proc twin {inst flavour} {
 
 # List the cell names on the data path of each path end that is within a margin
 # The names are read before any cell changes, because a change leaves the timer's paths stale.
+# A path's pins run back through its launching clock, or through the reference clock of an input's
+# delay, to the clock's source. Swapping those clock buffers moved the top's whole tree: in mgt-route-7
+# its registers came out 131 ps later on average, and setup fell from -42.9 ps to -100.5 ps.
 proc failing_paths {delay margin} {
   set paths {}
   foreach path_end [find_timing_paths -path_delay $delay -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
     set names {}
     foreach pin [[$path_end path] pins] {
+      if {[get_property $pin clocks] ne ""} {
+        continue
+      }
       set name [get_full_name [$pin instance]]
       if {$name ne "" && [lsearch -exact $names $name] < 0} {
         lappend names $name
