@@ -65,6 +65,16 @@ if {$::env(VT_STEP) eq "find"} {
   exit
 }
 
+# List the clock network's cells, buffers and gates, before any path is searched
+# Reading a pin's clocks after a path search left the search's paths invalid, and the session crashed.
+set ::clock_cells [dict create]
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+  if {[get_property $pin clocks] ne ""} {
+    dict set ::clock_cells [get_full_name [$pin instance]] 1
+  }
+}
+puts "Vt repair: [dict size $::clock_cells] cells on the clock network, which keep their threshold voltage"
+
 # Swap each listed driver to the SLVT cell of its footprint
 # A cell of another threshold voltage has the same outline and pins, so no wire moves and the
 # routed database needs only a new GDS.
@@ -86,7 +96,7 @@ foreach entry [split [string trim $drivers] "\n"] {
     error "Vt repair: no instance $name"
   }
   set master [[$inst getMaster] getName]
-  if {[env_var_equals VT_CLOCK_FROZEN 1] && [get_property [get_pins -of_objects [get_cells $name] -filter "direction == output"] clocks] ne ""} {
+  if {[env_var_equals VT_CLOCK_FROZEN 1] && [dict exists $::clock_cells $name]} {
     puts "Vt repair: $name ($master) drives a clock net of the frozen tree, for $pin"
     continue
   }
@@ -130,10 +140,10 @@ proc failing_paths {delay margin} {
   foreach path_end [find_timing_paths -path_delay $delay -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
     set names {}
     foreach pin [[$path_end path] pins] {
-      if {[get_property $pin clocks] ne ""} {
+      set name [get_full_name [$pin instance]]
+      if {[dict exists $::clock_cells $name]} {
         continue
       }
-      set name [get_full_name [$pin instance]]
       if {$name ne "" && [lsearch -exact $names $name] < 0} {
         lappend names $name
       }
