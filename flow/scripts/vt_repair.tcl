@@ -199,8 +199,21 @@ proc slow_down {margin guard} {
         if {$inst eq "NULL" || ![regexp {_(L|SL)$} [[$inst getMaster] getName] -> flavour]} {
           continue
         }
+        # Judge the cell's setup slack at every pin: a register slowed for the hold of its own input
+        # gets a longer setup time there, which its output's slack does not show (mgt-route-7's
+        # config decoder registers, -38.1 ps after the setup rounds had met 5 ps).
         set outputs [get_pins -of_objects $instance -filter "direction == output"]
-        if {[llength $outputs] != 1 || [get_property $outputs slack_max] < $guard} {
+        if {[llength $outputs] != 1} {
+          continue
+        }
+        set worst [get_property $outputs slack_max]
+        foreach input [get_pins -of_objects $instance -filter "direction == input"] {
+          set slack [get_property $input slack_max]
+          if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+          }
+        }
+        if {$worst < $guard} {
           continue
         }
         $inst swapMaster [twin $inst [dict get {SL L L R} $flavour]]
