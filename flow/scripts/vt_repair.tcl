@@ -185,6 +185,18 @@ proc speed_up {margin} {
   return $total
 }
 
+# Worst setup slack at any pin of a cell
+proc cell_setup_slack {instance} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $instance] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Slow down one cell of each path that misses hold, nearest its end
 # The cell goes one threshold voltage up only where its own setup slack stays above the guard.
 proc slow_down {margin guard} {
@@ -199,24 +211,16 @@ proc slow_down {margin guard} {
         if {$inst eq "NULL" || ![regexp {_(L|SL)$} [[$inst getMaster] getName] -> flavour]} {
           continue
         }
-        # Judge the cell's setup slack at every pin: a register slowed for the hold of its own input
-        # gets a longer setup time there, which its output's slack does not show (mgt-route-7's
-        # config decoder registers, -38.1 ps after the setup rounds had met 5 ps).
-        set outputs [get_pins -of_objects $instance -filter "direction == output"]
-        if {[llength $outputs] != 1} {
-          continue
-        }
-        set worst [get_property $outputs slack_max]
-        foreach input [get_pins -of_objects $instance -filter "direction == input"] {
-          set slack [get_property $input slack_max]
-          if {[string is double -strict $slack] && $slack < $worst} {
-            set worst $slack
-          }
-        }
-        if {$worst < $guard} {
-          continue
-        }
+        # Keep the swap only where the cell's setup slack stays above the guard at every pin
+        # A register slowed for its own input's hold gets a longer setup time there, and a weak
+        # cell with a long wire slows by more than any guard: judged before the swap, on the output
+        # alone, the hold rounds took mgt-route-7's config decoder from +5 ps to -38.1 ps.
+        set master [$inst getMaster]
         $inst swapMaster [twin $inst [dict get {SL L L R} $flavour]]
+        if {[cell_setup_slack $instance] < $guard} {
+          $inst swapMaster $master
+          continue
+        }
         incr changed
         break
       }
