@@ -133,13 +133,16 @@ vt_repair = $(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/vt_repair.t
 	$(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/vt_repair.tcl RUN_LOG_NAME_STEM=5_4_vt_swap \
 		VT_STEP=swap VT_SOURCE=5_route.odb VT_TARGET=5_route.odb
 
-# Repair with new cells on the routed database, at the slow corner alone, written in its place
+# Repair with new cells on the routed database, written in its place, at the slow corner alone
+# where the level names no other corners (flow/scripts/eco_repair.tcl)
+REPAIR_CORNERS_mgt := slow fast
+
 # Where the router stops with DRT-1231 on a pin without an access point, the pin's net is routed
 # again too in the next try, up to four tries. It is expanded inside the level stages, so its shell
 # variables carry four dollar signs.
 eco_tries = rm -f $(call results,$(1))/$(3).unroute; \
 	for try in 1 2 3 4; do \
-		if $(call flow,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) CORNERS=slow $(4); then break; fi; \
+		if $(call flow,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) CORNERS="$(or $(REPAIR_CORNERS_$(1)),slow)" $(4); then break; fi; \
 		pins=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(call logs,$(1))/$(3).log); \
 		if [ -z "$$$$pins" ] || [ $$$$try -eq 4 ]; then echo "$(3): try $$$$try failed"; exit 1; fi; \
 		echo "$(3): try $$$$try stopped on pins without an access point: $$$$pins"; \

@@ -45,14 +45,15 @@ if {$::env(ECO_STEP) ne "repair"} {
   error "ECO_STEP is $::env(ECO_STEP), not extract or repair"
 }
 
-# Repair at one corner
+# Repair at the corners that the level names
 # The port budgets reference the register nearest the mean clock arrival over every corner that the
 # session loads, and sign-off loads one a run. With slow and fast loaded, the top's reference register
-# sat 22 ps later than sign-off's at the slow corner, which hid a port path's hold miss of 16 ps.
-if {[llength $::env(CORNERS)] != 1} {
-  error "repair at one corner, not $::env(CORNERS)"
+# sat 22 ps later than sign-off's at the slow corner, which hid a port path's hold miss of 16 ps, so
+# the partition repairs at the slow corner alone. The top loads both, because its config decoder's
+# register paths missed hold by up to 17.8 ps at the fast corner alone after the Vt repair (mgt-route-7).
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
-read_spef $spef
 read_constraints
 report_state before
 
