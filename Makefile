@@ -501,17 +501,19 @@ eco_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: mgt-eco resolver_partition-eco signoff-mgt-eco signoff-resolver_partition-eco check-eco-size check-eco-size-case
 
-# The repair sessions load the slow corner alone, because the port budgets count from the register
-# nearest the mean clock arrival of the corners loaded, and sign-off loads one a run.
+# The Vt repair loads both corners, as in the base's route stage, so that its hold rounds see the
+# fast corner. The ECO's own repair of the mask and fill paths loads the slow corner alone, because
+# the port budgets count from the register nearest the mean clock arrival of the corners loaded,
+# and sign-off loads one a run.
 mgt-eco: $(call results,mgt)/6_final.odb $(call results,resolver_partition)/6_final.gds
 	@echo "mgt-eco: moving the fill pins of $(call results,mgt)/6_final.odb into $(call eco_results,mgt)"
 	$(eco_flow) run RUN_SCRIPT=$(PROJECT)/flow/mgt/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_pins \
 		ECO_STEP=pins ECO_BASE=$(call results,mgt)/6_final.odb
 	@echo "mgt-eco: threshold voltage repair against $(ECO_SDC)"
 	$(eco_flow) run RUN_SCRIPT=$(PROJECT)/flow/scripts/vt_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_vt_find \
-		CORNERS=slow VT_STEP=find VT_SOURCE=5_route.odb
+		VT_STEP=find VT_SOURCE=5_route.odb
 	$(eco_flow) run RUN_SCRIPT=$(PROJECT)/flow/scripts/vt_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_vt_swap \
-		CORNERS=slow VT_STEP=swap VT_SOURCE=5_route.odb VT_TARGET=5_route.odb VT_CLOCK_FROZEN=1
+		VT_STEP=swap VT_SOURCE=5_route.odb VT_TARGET=5_route.odb VT_CLOCK_FROZEN=1
 	@echo "mgt-eco: repair with new cells where a mask or fill path still misses"
 	$(eco_flow) run RUN_SCRIPT=$(PROJECT)/flow/mgt/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_extract \
 		CORNERS=slow ECO_STEP=extract
