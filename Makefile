@@ -138,16 +138,9 @@ vt_repair = $(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/vt_repair.t
 REPAIR_CORNERS_mgt := slow fast
 
 # Where the router stops with DRT-1231 on a pin without an access point, the pin's net is routed
-# again too in the next try, up to four tries. It is expanded inside the level stages, so its shell
-# variables carry four dollar signs.
-eco_tries = rm -f $(call results,$(1))/$(3).unroute; \
-	for try in 1 2 3 4; do \
-		if $(call flow,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) CORNERS="$(or $(REPAIR_CORNERS_$(1)),slow)" $(4); then break; fi; \
-		pins=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(call logs,$(1))/$(3).log); \
-		if [ -z "$$$$pins" ] || [ $$$$try -eq 4 ]; then echo "$(3): try $$$$try failed"; exit 1; fi; \
-		echo "$(3): try $$$$try stopped on pins without an access point: $$$$pins"; \
-		echo "$$$$pins" >> $(call results,$(1))/$(3).unroute; \
-	done
+# again too in the next try, up to four tries (flow/scripts/route_tries.sh).
+eco_tries = $(PROJECT)/flow/scripts/route_tries.sh $(call results,$(1))/$(3).unroute $(call logs,$(1))/$(3).log \
+	$(call flow,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) CORNERS="$(or $(REPAIR_CORNERS_$(1)),slow)" $(4)
 route_repair = $(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_repair_extract \
 		ECO_STEP=extract ECO_SOURCE=5_route.odb; \
 	$(call eco_tries,$(1),$(PROJECT)/flow/scripts/eco_repair.tcl,5_5_repair,ECO_STEP=repair ECO_SOURCE=5_route.odb ECO_TARGET=5_route.odb)
@@ -488,6 +481,7 @@ signoff-mgt: $(call results,mgt)/6_final.gds
 ECO_VARIANT := eco
 ECO_SDC := $(PROJECT)/constraints/mgt_eco.func.sdc
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
+eco_logs = $(BUILD)/mgt/logs/asap7/mgt/$(ECO_VARIANT)
 eco_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/mgt/config.mk \
 	WORK_HOME=$(BUILD)/mgt \
@@ -507,7 +501,8 @@ eco_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # and sign-off loads one a run.
 mgt-eco: $(call results,mgt)/6_final.odb $(call results,resolver_partition)/6_final.gds
 	@echo "mgt-eco: moving the fill pins of $(call results,mgt)/6_final.odb into $(call eco_results,mgt)"
-	$(eco_flow) run RUN_SCRIPT=$(PROJECT)/flow/mgt/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_pins \
+	$(PROJECT)/flow/scripts/route_tries.sh $(call eco_results,mgt)/5_6_eco_pins.unroute $(eco_logs)/5_6_eco_pins.log \
+		$(eco_flow) run RUN_SCRIPT=$(PROJECT)/flow/mgt/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_pins \
 		ECO_STEP=pins ECO_BASE=$(call results,mgt)/6_final.odb
 	@echo "mgt-eco: threshold voltage repair against $(ECO_SDC)"
 	$(eco_flow) run RUN_SCRIPT=$(PROJECT)/flow/scripts/vt_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_vt_find \
@@ -517,7 +512,8 @@ mgt-eco: $(call results,mgt)/6_final.odb $(call results,resolver_partition)/6_fi
 	@echo "mgt-eco: repair with new cells where a mask or fill path still misses"
 	$(eco_flow) run RUN_SCRIPT=$(PROJECT)/flow/mgt/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_extract \
 		CORNERS=slow ECO_STEP=extract
-	$(eco_flow) run RUN_SCRIPT=$(PROJECT)/flow/mgt/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_repair \
+	$(PROJECT)/flow/scripts/route_tries.sh $(call eco_results,mgt)/5_6_eco_repair.unroute $(eco_logs)/5_6_eco_repair.log \
+		$(eco_flow) run RUN_SCRIPT=$(PROJECT)/flow/mgt/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_repair \
 		CORNERS=slow ECO_STEP=repair
 	@echo "mgt-eco: final report and GDS"
 	$(eco_flow) do-finish

@@ -9,13 +9,15 @@ if {$::env(ECO_STEP) eq "pins"} {
   read_db $::env(RESULTS_DIR)/5_route.odb
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. scripts eco_route.tcl]
 set block [ord::get_db_block]
 
 # Route the unrouted nets around the others' wires
 # The router keeps every net that still has wires for its first three passes.
-# Where ECO_FULL_ROUTE is 1, every net is routed afresh, since the router's incremental runs on the
-# top stopped with DRT-1231 on g_pipe[1].u_mask.mask_links[21]'s scan enable pin, which no edit
-# had touched (mgt-trim-4 and the first ECO trial, mgt-eco-1), while its whole routes never did.
+# Where ECO_FULL_ROUTE is 1, every net is routed afresh. Incremental runs on the top stopped with
+# DRT-1231 on g_pipe[1].u_mask.mask_links[21]'s scan enable pin, which no edit had touched
+# (mgt-trim-4, mgt-eco-1), so make runs the step again with such pins' nets listed
+# (flow/scripts/route_tries.sh).
 proc route_again {} {
   set start [clock seconds]
   if {[env_var_equals ECO_FULL_ROUTE 1]} {
@@ -61,6 +63,11 @@ if {$::env(ECO_STEP) eq "pins"} {
     }
   }
   puts "ECO: [llength $fill_pins] fill pins moved to [lindex $fill_span 0] to [lindex $fill_span 1] um, their nets to route again"
+  foreach net [listed_pin_nets 5_6_eco_pins ECO] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 
   # Route globally afresh, which gives the moved nets guides to their new pins
   # The global router keeps no routes in the database, so an incremental run would find none to update.
@@ -231,6 +238,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net [listed_pin_nets 5_6_eco_repair ECO] {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

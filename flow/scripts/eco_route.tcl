@@ -1,5 +1,33 @@
 # Routing of an edit on a routed database
 
+# Nets of the pins that an earlier try of a session left without an access point, read from the
+# results folder's STEM.unroute, which flow/scripts/route_tries.sh writes
+proc listed_pin_nets {stem tag} {
+  set block [ord::get_db_block]
+  set nets {}
+  set unroute_file $::env(RESULTS_DIR)/$stem.unroute
+  if {![file exists $unroute_file]} {
+    return $nets
+  }
+  set file [open $unroute_file]
+  set pin_names [split [string trim [read $file]] "\n"]
+  close $file
+  foreach pin_name $pin_names {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no instance for the pin $pin_name in $unroute_file"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "no net on the pin $pin_name in $unroute_file"
+    }
+    lappend nets [$iterm getNet]
+  }
+  puts "$tag: [llength $pin_names] pins without an access point in an earlier try, their nets routed again"
+  return $nets
+}
+
 # Legalize the new and resized cells around the others, route again every net that an edit touched
 # and the nets of the cells beside them, fill and join the supplies. The cells' masters and places
 # before the edit are a dict from instance name to {master location}. The stem names the step's
@@ -111,24 +139,8 @@ proc eco_route {before stem tag} {
   # Unroute the nets of the pins that an earlier try of this session left without an access point
   # The router stopped with DRT-1231 on a register's scan enable pin that no new cell stood beside;
   # the make target lists such pins from the log and runs this session again.
-  set unroute_file $::env(RESULTS_DIR)/$stem.unroute
-  if {[file exists $unroute_file]} {
-    set file [open $unroute_file]
-    set pin_names [split [string trim [read $file]] "\n"]
-    close $file
-    foreach pin_name $pin_names {
-      set slash [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "no instance for the pin $pin_name in $unroute_file"
-      }
-      set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "no net on the pin $pin_name in $unroute_file"
-      }
-      dict set touched [[$iterm getNet] getName] [$iterm getNet]
-    }
-    puts "$tag: [llength $pin_names] pins without an access point in an earlier try, their nets routed again"
+  foreach net [listed_pin_nets $stem $tag] {
+    dict set touched [$net getName] $net
   }
   puts "$tag: [dict size $neighbours] cells within $::env(ECO_NEIGHBOUR_REACH) um of them, [dict size $touched] nets to route again in all"
   dict for {name net} $touched {
