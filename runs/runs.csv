@@ -114,3 +114,6 @@ mgt-lvs-1,mgt,sign-off,,,,,,,,mgt-route-7's GDS merged again with route-12's lay
 mgt-eco-1,mgt,eco,,,,,,,,make mgt-eco on mgt-route-6 (6 threads): the pin move's incremental route stopped with DRT-1231 on g_pipe[1].u_mask.mask_links[21]'s scan enable pin; the ECO now routes every net afresh; clean_build.rst
 signoff-eco-1,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,resolver_partition_eco.toml with --record on route-12's copies: 28 passed; frozen refused (start is the final layout itself; tool row in pending); clean_build.rst
 mgt-eco-2,mgt,eco,,,,,,,,make mgt-eco in make signoff on mgt-route-7: fill pins moved and every net routed again in 58 min; running at this record; clean_build.rst
+mgt-route-8,mgt,route,-133.7,,-17.4,0,,,,mgt-route-7's first detailed route taken again with the fixed Vt repair (setup +6.4 ps at SS and hold -17.4 ps at FF after it) then repair of 75 cells at slow and fast and every net routed afresh; final report -133.7 ps on u_config.header[8] to bank_write_data[26] and 68 slew pins; full reroute abandoned; vt_repair_clock.rst
+signoff-eco-2,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,resolver_partition_eco.toml with --record; frozen start is the base's 6_final.def; SIGNOFF PASS 29 checks (frozen 20 of 20; 0 cells added moved or resized); vt_repair_clock.rst
+mgt-route-9,mgt,route,,,,,,,,mgt-route-7's first detailed route taken again with the incremental repair (ECO_FULL_ROUTE = 0); stopped with the machine during its repair; nothing read; vt_repair_clock.rst
