@@ -287,6 +287,6 @@ Status
 Nothing here is signed off as a release. In the base revision the partition
 passes sign-off and the top does not: its last clean build misses setup by
 100.5 ps and hold by 54.9 ps, port-register skew by 127 ps and the slew
-limit on 55 pins. ``make signoff`` builds the ECO revision on that base; no
-sign-off of the ECO revision has passed. The repository's status table gives
+limit on 55 pins. The partition's ECO revision passes its own sign-off. No
+sign-off of the top's ECO revision has passed. The repository's status table gives
 each figure with its run.

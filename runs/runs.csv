@@ -117,3 +117,8 @@ mgt-eco-2,mgt,eco,,,,,,,,make mgt-eco in make signoff on mgt-route-7: fill pins 
 mgt-route-8,mgt,route,-133.7,,-17.4,0,,,,mgt-route-7's first detailed route taken again with the fixed Vt repair (setup +6.4 ps at SS and hold -17.4 ps at FF after it) then repair of 75 cells at slow and fast and every net routed afresh; final report -133.7 ps on u_config.header[8] to bank_write_data[26] and 68 slew pins; full reroute abandoned; vt_repair_clock.rst
 signoff-eco-2,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,resolver_partition_eco.toml with --record; frozen start is the base's 6_final.def; SIGNOFF PASS 29 checks (frozen 20 of 20; 0 cells added moved or resized); vt_repair_clock.rst
 mgt-route-9,mgt,route,,,,,,,,mgt-route-7's first detailed route taken again with the incremental repair (ECO_FULL_ROUTE = 0); stopped with the machine during its repair; nothing read; vt_repair_clock.rst
+route-13,resolver_partition,route,,,,0,0,,,make signoff from an empty build folder at 0e02815 on a new build machine (08:46 to views 11:57); detailed route 1 h 17 min; repair 1 buffer routed at its second try (DRT-1231 on two scan enable pins) in 43 min; clean_build_incremental_repair.rst
+signoff-15,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,SIGNOFF PASS (29 checks) in make signoff at 0e02815 on route-13; the figures of signoff-14; clean_build_incremental_repair.rst
+signoff-eco-3,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,make signoff-resolver_partition-eco at 0e02815 on route-13's copies; SIGNOFF PASS (30 checks with frozen 20 of 20); clean_build_incremental_repair.rst
+route-13t6,resolver_partition,detailed route,,,,,0,,,route-13's detailed route again at 6 threads beside the top: 1 h 59 min; same violation counts after every pass and the same wire length (311929 um) and via count; databases not compared; clean_build_incremental_repair.rst
+mgt-route-10,mgt,route,-49.4,-135.6,10.0,0,,,,make signoff at 0e02815 from route-13's views (from 11:57); TT clock slew 29.9 ps after the tree; partition balance 4 rounds; figures at global route; first detailed pass 31 min with 10669 violations; in detailed routing at this record; clean_build_incremental_repair.rst

@@ -39,7 +39,8 @@ own. The top's GDS was merged again with `route-12`'s layout, and LVS then
 passed (`mgt-lvs-1`); the make file now names the partition's files in the
 build folder that it uses.
 
-- **Partition: SIGNOFF PASS** (`signoff-14` on `route-12`): setup +15.6 ps
+- **Partition: SIGNOFF PASS** (`signoff-14` on `route-12`, and again
+  `signoff-15` on `route-13` at `0e02815`): setup +15.6 ps
   at SS, hold +6.6 ps at FF, slew within 0.32 ns, TT clock slew 30.7 ps,
   port skew 25.5 ps, IR drop 0.30%, 46.0 mW. `route-12`'s netlists are
   identical to `route-11`'s.
@@ -53,14 +54,21 @@ build folder that it uses.
   hold +1.6 ps, skew 87.8 ps, 6 slew pins) from a placement on older views:
   the top's routed clock is not under control, and the result swings with
   the placement.
-- **ECO revision**: `make signoff` was building the top's ECO on
-  `mgt-route-7` at this commit (`mgt-eco-2`): the fill pins moved and every
-  net routed again in 58 minutes; before its repair the masks met their 55%
-  budget (+91.5 ps at SS) and the fill-level inputs missed their 50% budget
-  by up to 127.7 ps (129 of 132 paths). The partition's ECO configuration
-  passes 28 checks; its frozen comparison refuses an ECO revision equal to
-  the base (a `tool:` row in `signoff/pending`). Nothing of the ECO revision
-  is signed off.
+- **ECO revision**: the partition's ECO revision passes sign-off
+  (`signoff-eco-3`, 30 checks, the frozen comparison among them). The top's
+  ECO was last built on `mgt-route-7` (`mgt-eco-2`): the fill pins moved and
+  every net routed again in 58 minutes; before its repair the masks met their
+  55% budget (+91.5 ps at SS) and the fill-level inputs missed their 50%
+  budget by up to 127.7 ps (129 of 132 paths). Nothing of the top's ECO
+  revision is signed off.
+- **Clean build at `0e02815`** (`runs/clean_build_incremental_repair.rst`):
+  `make signoff` from an empty build folder gave the partition `route-13`
+  and SIGNOFF PASS (`signoff-15`, the figures of `signoff-14`). The top
+  (`mgt-route-10`), the first with the fixed Vt repair and the incremental
+  repair after routing, read -49.4 ps of setup and +10.0 ps of hold at
+  global route and was in detailed routing when this README was written.
+  On this machine the partition took 3 h 11 min and the whole run takes
+  longer than a working day of the build machine.
 - **Own checks**: scan shift through all 43 chains, the four-state reset
   check, channels and SLVT share (13.8% and 9.9%) pass, and each case check
   fails on its bad input; partition utilization is 44.8% against 46% within
@@ -112,7 +120,7 @@ off under its own configuration with the budgets that the top's ECO implies
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition, ECO configuration | SIGNOFF PASS | 28 checks pass; the frozen comparison refuses an ECO revision equal to its base (`tool:` row in `signoff/pending`; byte comparison stands in) | `signoff-eco-1` |
+| partition, ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 30 checks, frozen comparison against the base's DEF (20 of 20 items) | `signoff-eco-3` |
 | top ECO build | fill pins moved, budgets met, routed | fill pins moved and every net routed again in 58 min; masks +91.5 ps, fill levels -127.7 ps before its repair, which was running at this commit | `mgt-eco-2` |
 | top, ECO configuration | SIGNOFF PASS | not run at this commit | `mgt-signoff-eco-1` |
 | cells added or moved | at most 2% of each level | not run at this commit | `make check-eco-size` |
@@ -150,10 +158,12 @@ off under its own configuration with the budgets that the top's ECO implies
   outline was fixed at RTL freeze and the queue's dead fourth entry has been
   removed since.
 - **Repair after routing** (class 8) now ends the top's route stage as well
-  as the partition's. On the top, incremental routes of edits stopped with
-  `DRT-1231` on an untouched scan enable pin (`mgt-trim-4`, `mgt-eco-1`),
-  so top edits are routed afresh (`ECO_FULL_ROUTE`): about 40 minutes at 8
-  threads.
+  as the partition's. It routes only the touched nets again, and a pin
+  without an access point (`DRT-1231`) adds its net to the next try
+  (`flow/scripts/route_tries.sh`). Routed afresh, every net took new
+  detours and `mgt-route-8` lost 140 ps of setup. A repair route still
+  costs as much time as a whole route (43 minutes for one buffer in
+  `route-13`), and that is the next item for the run time.
 - OpenROAD reads its main script as it runs it: a script edited during a
   flow session breaks that session (`mgt-trim-5`).
 - The floorplan check's scan trace follows only buffers, takes the first flop
@@ -208,7 +218,7 @@ sign-off 25 min beside the other checks.
 | `make LEVEL-STAGE` | one stage of a level (`resolver_partition` or `mgt`; `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`) |
 | `make resolver_partition-views` | the partition's LEF and Liberty views for the top, one corner a session, from its final database |
 | `make LEVEL-vt-repair` | on the routed database, swaps the drivers of nets over the slew limit to SLVT and, where the level sets margins, repairs setup and hold by threshold voltage; the route stage also runs it |
-| `make LEVEL-repair` | repairs slew and hold with new cells on the routed database at the slow corner, then routes the touched nets, their neighbours' and, on `DRT-1231`, the stopped pin's net in a new try; the top routes every net afresh (`ECO_FULL_ROUTE`). Both levels' route stages end with it |
+| `make LEVEL-repair` | repairs slew and hold with new cells on the routed database at the slow corner, then routes the touched nets, their neighbours' and, on `DRT-1231`, the stopped pin's net in a new try (`flow/scripts/route_tries.sh`). Both levels' route stages end with it |
 | `make mgt-clock-trim` | the clock trim on the routed top (off, `CLOCK_TRIM`; see `runs/clock_trim.rst`) |
 | `make scan-shift` | shifts a pattern through every scan chain of both levels |
 | `make flat-timing` | times both levels flat in `sta` with their netlists and parasitics |
