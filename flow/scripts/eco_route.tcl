@@ -91,6 +91,9 @@ proc eco_route {before stem tag} {
   # Unroute the nets of the cells beside each new, moved or resized cell too
   # A new buffer beside a register took the access point of the register's scan enable pin, whose net
   # kept its wires, and the router stopped with DRT-1231 on that pin (partition, route-10).
+  # Clock nets and nets on a port keep their wires: routed again beside the top's repair cells, the
+  # link_clk root net lost its off-grid port pin's connection and the router stopped with DRT-0206
+  # (mgt-route-10).
   set reach [expr {round($::env(ECO_NEIGHBOUR_REACH) * [$block getDbUnitsPerMicron])}]
   set bucket_size [expr {10 * [$block getDbUnitsPerMicron]}]
   set buckets [dict create]
@@ -128,9 +131,10 @@ proc eco_route {before stem tag} {
           dict set neighbours [$other getName] 1
           foreach iterm [$other getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-              dict set touched [$net getName] $net
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+              continue
             }
+            dict set touched [$net getName] $net
           }
         }
       }
