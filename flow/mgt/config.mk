@@ -151,6 +151,16 @@ export CLOCK_TRIM_STAGE = 15
 # A leaf that no edit can advance may stay this far after the target, which rises to keep it there.
 export CLOCK_TRIM_LATE = 30
 
+# Port register balance on the global routes, in ps at the slow corner: a leaf of port registers more
+# than the window from their mean gets stages of about the stage delay (a BUFx12 at SS) ahead of
+# its driver, or loses a delay buffer of the tree builder above it (flow/mgt/leaf_balance.tcl)
+export LEAF_BALANCE_CLOCK = core_clk
+export LEAF_BALANCE_WINDOW = 15
+export LEAF_BALANCE_STAGE = 25
+export LEAF_BALANCE_ROUNDS = 5
+export LEAF_BALANCE_LIMIT = 45.45
+export LEAF_BALANCE_SKIP_PORTS = ^(core_clk|link_clk|core_rst_n|link_rst_n|scan_en|scan_in|scan_out)
+
 # Global route
 # The hook balances the partitions against the top's tree on the global routes before it
 # repairs, so the stock repairs are skipped and the hook runs them after the balance.

@@ -1,5 +1,8 @@
 # Global route completion
 
+# Balance the leaves of the port registers on the global routes
+source [file join [file dirname [info script]] leaf_balance.tcl]
+
 # Balance the partitions against the top's tree on the global routes
 source [file join [file dirname [info script]] partition_balance.tcl]
 
