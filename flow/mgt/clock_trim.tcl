@@ -85,16 +85,7 @@ global_route -start_incremental
 
 # Find the driver of a net (net_driver)
 source [file join $script_dir clock_buffer.tcl]
-
-# Find the data input of a buffer or the clock input of a gate
-proc input_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      return $iterm
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] leaf_stages.tcl]
 
 # The next larger buffer of the same threshold voltage, or "" at the top of the ladder
 set ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
@@ -140,7 +131,7 @@ proc partition_stages {iterm} {
       break
     }
     lappend stages $driver
-    set net [[input_of $driver] getNet]
+    set net [[clock_input $driver] getNet]
   }
   return $stages
 }
@@ -156,7 +147,7 @@ foreach inst [$block getInsts] {
 
 # Take a buffer out: its loads join its input's net
 proc bypass_buffer {inst} {
-  set input_net [[input_of $inst] getNet]
+  set input_net [[clock_input $inst] getNet]
   set output_net [[$inst findITerm Y] getNet]
   foreach load [$output_net getITerms] {
     if {[$load isInputSignal]} {
@@ -166,26 +157,6 @@ proc bypass_buffer {inst} {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output_net
-}
-
-# The tree builder's delay buffers on a net's path from the clock port, nearest first
-proc delay_buffers {net} {
-  set found {}
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      break
-    }
-    if {[string match delaybuf_* [$driver getName]]} {
-      lappend found $driver
-    }
-    set input [input_of $driver]
-    if {$input eq ""} {
-      break
-    }
-    set net [$input getNet]
-  }
-  return $found
 }
 
 # Group the registers by leaf net: returns the leaves' mean arrivals and the mean of all
@@ -394,7 +365,7 @@ for {set round 0} {$round < 6} {incr round} {
     if {$driver eq ""} {
       continue
     }
-    set input [input_of $driver]
+    set input [clock_input $driver]
     if {$input eq ""} {
       continue
     }
@@ -430,16 +401,7 @@ for {set round 0} {$round < 6} {incr round} {
       continue
     }
     set stages [expr {max(1, min(4, round(($target - $leaf_mean) / $stage)))}]
-    lassign [$driver getLocation] x y
-    for {set k 0} {$k < $stages} {incr k} {
-      incr added
-      set buffer_name clock_trim_$added
-      insert_buffer -buffer_cell $::env(CLOCK_BUFFER) -net [[$input getNet] getName] \
-        -load_pins [list [$input getName /]] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name $buffer_name -net_name ${buffer_name}_net
-      [$input getNet] setSigType CLOCK
-    }
+    incr added [add_stages $driver $stages clock_trim [expr {$added + 1}]]
     puts [format "Clock trim: %s at %.1f ps, %d stages ahead of %s" $name $leaf_mean $stages [$driver getName]]
     incr edits
   }

@@ -7,6 +7,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] .. scripts clock_buffer.tcl]
+source [file join [file dirname [info script]] leaf_stages.tcl]
 source /opt/signoff/sdc.tcl
 
 # Find the registers on port paths: through combinational cells from a data input, or to an output
@@ -68,16 +69,6 @@ proc trace_ports {} {
 set ::port_registers [trace_ports]
 puts "Leaf balance: [llength $::port_registers] registers on port paths"
 
-# Find the clock input of a clock buffer or gate
-proc clock_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 # Group the port registers by leaf net, with each leaf's mean arrival at the slow corner
 proc measure_leaves {round} {
   estimate_parasitics -global_routing
@@ -120,26 +111,6 @@ proc measure_leaves {round} {
   puts [format "Leaf balance: round %d, %d port registers on %d leaves at a mean of %.1f ps, leaves from %.1f to %.1f ps, %d registers beyond %.1f ps" \
     $round $count [dict size $leaves] $mean $earliest $latest $outside $::env(LEAF_BALANCE_LIMIT)]
   return [list $leaves $mean]
-}
-
-# The tree builder's delay buffers on a net's path from the clock port, nearest first
-proc delay_buffers {net} {
-  set found {}
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      break
-    }
-    if {[string match delaybuf_* [$driver getName]]} {
-      lappend found $driver
-    }
-    set input [clock_input $driver]
-    if {$input eq ""} {
-      break
-    }
-    set net [$input getNet]
-  }
-  return $found
 }
 
 # Advance late leaves and delay early ones, in rounds
@@ -191,21 +162,11 @@ for {set round 0} {$round < $::env(LEAF_BALANCE_ROUNDS)} {incr round} {
     if {$driver eq ""} {
       continue
     }
-    set input [clock_input $driver]
-    if {$input eq ""} {
+    if {[clock_input $driver] eq ""} {
       continue
     }
     set stages [expr {max(1, min(4, round(($mean - $leaf_mean) / $stage)))}]
-    lassign [$driver getLocation] x y
-    for {set k 0} {$k < $stages} {incr k} {
-      incr added
-      set buffer_name leaf_balance_$added
-      insert_buffer -buffer_cell $::env(CLOCK_BUFFER) -net [[$input getNet] getName] \
-        -load_pins [list [$input getName /]] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name $buffer_name -net_name ${buffer_name}_net
-      [$input getNet] setSigType CLOCK
-    }
+    incr added [add_stages $driver $stages leaf_balance [expr {$added + 1}]]
     puts [format "Leaf balance: %s at %.1f ps, %d stages ahead of %s" $name $leaf_mean $stages [$driver getName]]
     incr edits
   }
