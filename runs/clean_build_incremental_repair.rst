@@ -78,10 +78,40 @@ routing it repeats ``mgt-route-7``:
 - the first pass of detailed routing took 31 minutes and left 10,669
   violations.
 
-The run was still in detailed routing when this record was written, and no
-figure of its routed database, Vt repair or repair after routing had been
-read. The top's sign-off, its ECO and the own checks on the routed levels
-had not started.
+Detailed routing ended at 14:55 (1 h 41 min, 0 violations). The Vt repair
+then sped up 69 cells for setup and slowed 91 for hold, and left setup at
++5.45 ps at SS and hold at -26.94 ps at FF in ``func`` (-2.01 ps in
+``shift``). The repair after routing added 55 cells (41 hold buffers, with
+one slew repair on ``place10968/A``, 348 ps against 320 ps) and had 753
+nets to route again when the build machine stopped at about 15:10. The
+stage databases stayed in the build folder, and the repair was started
+again from the Vt-repaired database at 15:30:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - time
+     - result
+   * - 1
+     - 15:30 to before 16:47
+     - stopped with DRT-1231 on ``g_pipe[2].u_mask.mask_links[103]/SE``
+   * - 2
+     - to 17:51
+     - stopped with DRT-0206 (checkConnectivity) on ``link_clk``
+
+.. code-block:: text
+
+   Error: link_clk 1 pin not visited #guides = 12
+   Error: checkConnectivity break, net link_clk
+   [ERROR DRT-0206] checkConnectivity error.
+
+``link_clk`` is the link clock's root net from its port, whose pin is off
+the routing grid (DRT-0421), to the wire buffer ``wire13935``. It was routed
+again only because a cell on it stood within 0.5 um of a new one. From
+``73b43e2`` the repair keeps the wires of clock nets and of nets on a port
+beside the new cells, and the repair was started a third time at 18:18 on
+the same database, with the make files of that commit.
 
 Routing time
 ------------

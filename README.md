@@ -66,9 +66,21 @@ build folder that it uses.
   and SIGNOFF PASS (`signoff-15`, the figures of `signoff-14`). The top
   (`mgt-route-10`), the first with the fixed Vt repair and the incremental
   repair after routing, read -49.4 ps of setup and +10.0 ps of hold at
-  global route and was in detailed routing when this README was written.
+  global route, and +5.45 ps of setup and -26.94 ps of hold at FF after
+  detailed routing and the Vt repair. Its repair after routing stopped
+  twice (DRT-1231 on a scan enable pin, then DRT-0206 on the `link_clk`
+  root net), and was started again at `73b43e2`, which keeps clock and port
+  nets' wires; it was in its second try when this README was written.
   On this machine the partition took 3 h 11 min and the whole run takes
   longer than a working day of the build machine.
+- **Port register balance** (`runs/port_register_balance.rst`): the
+  global-route estimate reads every routed leaf of the top's tree 78 ps late
+  within 10 ps (standard deviation), so from `c1846e4` the global-route
+  stage balances the leaves of the port registers on it. On
+  `mgt-route-10`'s tree (`mgt-grt-22`) the port registers went from
+  637.6-857.3 ps (69 beyond 45.45 ps of their mean) to 732.0-810.1 ps (3
+  beyond), with setup -53.6 ps and hold -2.2 ps before routing.
+  `mgt-route-11` routes it; no routed figure was read at this commit.
 - **Own checks**: scan shift through all 43 chains, the four-state reset
   check, channels and SLVT share (13.8% and 9.9%) pass, and each case check
   fails on its bad input; partition utilization is 44.8% against 46% within
@@ -127,18 +139,16 @@ off under its own configuration with the budgets that the top's ECO implies
 
 ## Open items
 
-- **Top clock** (classes 3 and 4, `signoff/pending`): the tree is built and
-  balanced on estimates that its routed nets leave by up to 150 ps. Clock
+- **Top clock** (classes 3 and 4, `signoff/pending`): the tree builder
+  balances its leaves on an estimate that is off by a different amount on
+  each leaf (25.9 ps standard deviation against the routed arrivals in
+  `mgt-route-10`), so the routed port registers spread over 225 ps. Clock
   nets that cross the bank row's band detour round the banks (`net13876`:
-  280 um routed where the placement estimate saw 155 um), and the
-  global-route estimate reads the top's tree about 120 ps slow, so the
-  partition balance there delays the partitions too far (81 ps after the
-  top's registers in `mgt-signoff-6`). A trim on the routed wires was tried
-  five times (`runs/clock_trim.rst`); judged before its own new nets were
-  extracted, it left the routed skew wider, and it is off. Three attempts
-  have missed, so port skew and slew stand in `signoff/pending` with these
-  figures. The next step is a trim that extracts between rounds and keeps
-  clock buffers out of the bank row's band.
+  280 um routed where the placement estimate saw 155 um). A trim on the
+  routed wires was tried five times (`runs/clock_trim.rst`) and is off. The
+  port register balance on the global routes is the fourth attempt; its
+  routed result is not known at this commit. Port skew and slew stand in
+  `signoff/pending` with `mgt-signoff-7`'s figures.
 - **Top setup and hold** in `mgt-signoff-7` (-100.5 ps, -54.9 ps): not
   pending; they follow the late routed clock (mean port-register arrival
   791 ps against 630 ps on placement).
@@ -163,7 +173,10 @@ off under its own configuration with the budgets that the top's ECO implies
   (`flow/scripts/route_tries.sh`). Routed afresh, every net took new
   detours and `mgt-route-8` lost 140 ps of setup. A repair route still
   costs as much time as a whole route (43 minutes for one buffer in
-  `route-13`), and that is the next item for the run time.
+  `route-13`, 40 to 70 minutes a try for the top's 55 cells in
+  `mgt-route-10`), and each try may stop on another scan enable pin
+  without an access point (three different pins so far). That is the next
+  item for the run time.
 - OpenROAD reads its main script as it runs it: a script edited during a
   flow session breaks that session (`mgt-trim-5`).
 - The floorplan check's scan trace follows only buffers, takes the first flop
