@@ -110,8 +110,31 @@ again from the Vt-repaired database at 15:30:
 the routing grid (DRT-0421), to the wire buffer ``wire13935``. It was routed
 again only because a cell on it stood within 0.5 um of a new one. From
 ``73b43e2`` the repair keeps the wires of clock nets and of nets on a port
-beside the new cells, and the repair was started a third time at 18:18 on
-the same database, with the make files of that commit.
+beside the new cells, and the repair was started again at 18:18 on the
+same database, with the make files of that commit. Its tries stopped on
+scan enable pins as before, each on a pin that the earlier tries had routed
+without complaint:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - time
+     - result
+   * - 1
+     - 18:18 to about 19:45
+     - stopped with DRT-1231 on ``g_pipe[3].u_ingress.spare[21]/SE``
+   * - 2
+     - to about 20:45
+     - stopped with DRT-1231 on ``g_pipe[2].u_mask.mask_links[103]/SE``
+   * - 3
+     - from about 20:45
+     - in detailed routing at this record
+
+So ``mgt-route-10`` has no repaired database, and neither its sign-off, the
+top's ECO nor the own checks on the routed top ran. The router stops at the
+first pin without an access point, so each try finds one more such pin, at
+40 to 90 minutes a try.
 
 Routing time
 ------------

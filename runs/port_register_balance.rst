@@ -112,4 +112,6 @@ The latest leaf (894.4 ps in the flow's count, ``u_config.cfg_out_data[42]``
 alone on ``clkbuf_leaf_32_core_clk_regs_gap7``) has no delay buffer of its
 own to take out and stays late. The hold repair had 869 endpoints to fix
 after the balance. Whether the spread holds when routed is not known at this
-record: ``mgt-route-11`` routes ``mgt-grt-22``.
+record: ``mgt-route-11`` routed ``mgt-grt-22`` at 6 threads from 18:47 and
+was in its third detailed-routing pass at this record (11,001 violations
+after the first, 1,982 after the second).

@@ -121,5 +121,6 @@ route-13,resolver_partition,route,,,,0,0,,,make signoff from an empty build fold
 signoff-15,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,SIGNOFF PASS (29 checks) in make signoff at 0e02815 on route-13; the figures of signoff-14; clean_build_incremental_repair.rst
 signoff-eco-3,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,make signoff-resolver_partition-eco at 0e02815 on route-13's copies; SIGNOFF PASS (30 checks with frozen 20 of 20); clean_build_incremental_repair.rst
 route-13t6,resolver_partition,detailed route,,,,,0,,,route-13's detailed route again at 6 threads beside the top: 1 h 59 min; same violation counts after every pass and the same wire length (311929 um) and via count; databases not compared; clean_build_incremental_repair.rst
-mgt-route-10,mgt,route,-49.4,-135.6,10.0,0,,,,make signoff at 0e02815 from route-13's views (from 11:57); TT clock slew 29.9 ps after the tree; partition balance 4 rounds; figures at global route; first detailed pass 31 min with 10669 violations; in detailed routing at this record; clean_build_incremental_repair.rst
+mgt-route-10,mgt,route,5.5,,-26.9,0,,,,make signoff at 0e02815 from route-13's views (from 11:57); partition balance 4 rounds; global route -49.4 ps (TNS -135.6) and hold +10.0 ps; detailed route 1 h 41 min to 0 violations; after the Vt repair setup +5.45 ps at SS and hold -26.94 ps at FF; repair after routing (55 cells) stopped with the machine then by DRT-1231 and DRT-0206 and again by DRT-1231 twice at 73b43e2 (third try routing at this record); no repaired database; clean_build_incremental_repair.rst
 mgt-grt-22,mgt,global route,-53.6,-63.0,-2.2,0,,,,mgt-route-10's clock tree database with the port register balance on the global routes (6 threads; 121 clock buffers added and 2 delay buffers taken out in 5 rounds); 812 port registers from 732.0 to 810.1 ps with 3 beyond 45.45 ps of their mean on the global-route estimate (mgt-route-10: 637.6 to 857.3 ps and 69); port_register_balance.rst
+mgt-route-11,mgt,detailed route,,,,,,,,mgt-grt-22 routed at 6 threads from 18:47; 11001 violations after the first pass and 1982 after the second; in detailed routing at this record; port_register_balance.rst

@@ -30,9 +30,10 @@ at 8 threads, the partition from commit `863e668` (`route-12`) and the top
 from `3e43aec` (`mgt-route-7`), and `make signoff` ran in a work tree at
 `638cc13` (`signoff-14`, `mgt-signoff-7`, `flat-7`), which was moved to later
 commits during the run for make file edits that its later steps read (the
-partition files' paths and the partition's ECO copies). The files that changed between
-those commits and this one do not change what they build, with one
-exception: the top's build read the partition's views and GDS from the work
+partition files' paths and the partition's ECO copies). Since then the
+top's global-route stage (the port register balance, `c1846e4`) and its
+repair after routing (`73b43e2` and earlier) have changed, so the top's
+figures below are those of the older flow. In that run the top's build read the partition's views and GDS from the work
 tree's older build folder, whose partition (`route-11`) has the same
 netlists as `route-12` and views within 0.05 ps, but a routed layout of its
 own. The top's GDS was merged again with `route-12`'s layout, and LVS then
@@ -70,7 +71,10 @@ build folder that it uses.
   detailed routing and the Vt repair. Its repair after routing stopped
   twice (DRT-1231 on a scan enable pin, then DRT-0206 on the `link_clk`
   root net), and was started again at `73b43e2`, which keeps clock and port
-  nets' wires; it was in its second try when this README was written.
+  nets' wires. Its first two tries stopped on two more scan enable pins
+  without an access point (DRT-1231), and the third was routing at this
+  commit, so the top has no sign-off from this build and its ECO has not
+  run.
   On this machine the partition took 3 h 11 min and the whole run takes
   longer than a working day of the build machine.
 - **Port register balance** (`runs/port_register_balance.rst`): the
@@ -80,7 +84,8 @@ build folder that it uses.
   `mgt-route-10`'s tree (`mgt-grt-22`) the port registers went from
   637.6-857.3 ps (69 beyond 45.45 ps of their mean) to 732.0-810.1 ps (3
   beyond), with setup -53.6 ps and hold -2.2 ps before routing.
-  `mgt-route-11` routes it; no routed figure was read at this commit.
+  `mgt-route-11` was routing it at this commit; no routed figure was
+  read.
 - **Own checks**: scan shift through all 43 chains, the four-state reset
   check, channels and SLVT share (13.8% and 9.9%) pass, and each case check
   fails on its bad input; partition utilization is 44.8% against 46% within
@@ -173,10 +178,11 @@ off under its own configuration with the budgets that the top's ECO implies
   (`flow/scripts/route_tries.sh`). Routed afresh, every net took new
   detours and `mgt-route-8` lost 140 ps of setup. A repair route still
   costs as much time as a whole route (43 minutes for one buffer in
-  `route-13`, 40 to 70 minutes a try for the top's 55 cells in
+  `route-13`, 40 to 90 minutes a try for the top's 55 cells in
   `mgt-route-10`), and each try may stop on another scan enable pin
-  without an access point (three different pins so far). That is the next
-  item for the run time.
+  without an access point (three different pins in four stopped tries). The
+  router stops at the first such pin, so the tries find them one at a time.
+  This blocks the top's sign-off, and it is the next item.
 - OpenROAD reads its main script as it runs it: a script edited during a
   flow session breaks that session (`mgt-trim-5`).
 - The floorplan check's scan trace follows only buffers, takes the first flop
