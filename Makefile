@@ -15,6 +15,11 @@ export TMPDIR := /tmp
 RESOLVERS ?=
 VARIANT ?= $(if $(RESOLVERS),resolvers$(RESOLVERS),base)
 NUM_CORES ?= 8
+# The top's detailed routes run at their own fixed count: in make signoff nothing but the
+# partition's sign-off runs beside them, and the router gave the same violations after every pass,
+# wire length and vias at 6 threads as at 8 (route-13t6).
+ROUTE_CORES_mgt := 12
+route_cores = NUM_CORES=$(or $(ROUTE_CORES_$(1)),$(NUM_CORES))
 PLACED ?= 3_3_place_gp
 VIEW_STAGE ?= 6_final
 
@@ -143,7 +148,7 @@ eco_tries = $(PROJECT)/flow/scripts/route_tries.sh $(call results,$(1))/$(3).unr
 	$(call flow,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) CORNERS="$(or $(REPAIR_CORNERS_$(1)),slow)" $(4)
 route_repair = $(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_repair_extract \
 		ECO_STEP=extract ECO_SOURCE=5_route.odb; \
-	$(call eco_tries,$(1),$(PROJECT)/flow/scripts/eco_repair.tcl,5_5_repair,ECO_STEP=repair ECO_SOURCE=5_route.odb ECO_TARGET=5_route.odb)
+	$(call eco_tries,$(1),$(PROJECT)/flow/scripts/eco_repair.tcl,5_5_repair,ECO_STEP=repair ECO_SOURCE=5_route.odb ECO_TARGET=5_route.odb $(call route_cores,$(1)))
 
 # Clock trim on the routed database, at the slow corner alone, written in its place: slow clock
 # drivers sized up, long clock nets split, and the leaves and partitions balanced
@@ -211,13 +216,15 @@ $(call results,$(1))/5_1_grt.odb: $(call missing,$(call results,$(1))/4_cts.odb)
 	$(call flow,$(1)) do-grt
 
 $(1)-route: $(call results,$(1))/5_1_grt.odb
-	$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow,$(1)) do-5_2_route $(call route_cores,$(1))
+	$(call flow,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(if $(filter $(1),$(CLOCK_TRIM_LEVELS)),$(call clock_trim,$(1)))
 	$(call vt_repair,$(1))
 	$(if $(filter $(1),$(ROUTE_REPAIR_LEVELS)),$(call route_repair,$(1)))
 
 $(call results,$(1))/5_route.odb: $(call missing,$(call results,$(1))/5_1_grt.odb)
-	$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow,$(1)) do-5_2_route $(call route_cores,$(1))
+	$(call flow,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(if $(filter $(1),$(CLOCK_TRIM_LEVELS)),$(call clock_trim,$(1)))
 	$(call vt_repair,$(1))
 	$(if $(filter $(1),$(ROUTE_REPAIR_LEVELS)),$(call route_repair,$(1)))

@@ -126,11 +126,13 @@ export ECO_HOLD_MARGIN = 5
 export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
 # Cells within this distance of a new or changed cell, in um, have their nets routed again too
 export ECO_NEIGHBOUR_REACH = 0.5
-# Edits on the routed top reroute only the touched nets and their neighbours' (flow/scripts/eco_route.tcl)
-# Routed afresh, every net took new detours: mgt-route-8 met setup on the first route's wires after
-# its Vt repair (+6.4 ps) and read -133.7 ps once all 22,991 nets were routed again. A pin that the incremental
-# route leaves without an access point has its net routed again in the next try (eco_tries).
-export ECO_FULL_ROUTE = 0
+# Edits on the routed top route every net again along its guides (flow/scripts/eco_route.tcl)
+# Routed incrementally, the touched nets and their neighbours' stopped with DRT-1231 on a scan
+# enable pin that no new cell stood beside, in each of four tries of mgt-route-10's repair (40 to
+# 90 minutes a try). A new global route before it took new detours: mgt-route-8 met setup on the
+# first route's wires after its Vt repair (+6.4 ps) and read -133.7 ps once all 22,991 nets had
+# been routed again on new guides, so the guides now stay.
+export ECO_FULL_ROUTE = 1
 
 # Clock trim on the routed wires, in ps at the slow corner
 # A clock buffer whose loads see more slew than this is sized up; a leaf of registers or a partition

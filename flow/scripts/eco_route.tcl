@@ -163,15 +163,22 @@ proc eco_route {before stem tag} {
   # The router keeps every net that still has wires for its first three passes.
   global_route -end_incremental
 
-  # Or route every net afresh, where ECO_FULL_ROUTE is 1
-  # The top's incremental routes took as long as a whole one (about 35 minutes for the clock
-  # trim's 7,175 nets), and one stopped after 33 minutes with DRT-1231 on a scan enable pin
-  # that no new cell stood beside (mgt-trim-5). A whole route finds every pin's access afresh.
+  # Or route every net again along its guides, where ECO_FULL_ROUTE is 1
+  # The incremental routes of the top's repair after routing stopped with DRT-1231 on a scan enable
+  # pin that no new cell stood beside, in four of four tries, each 40 to 90 minutes in and on another
+  # pin (mgt-route-10). With every wire destroyed the router finds every pin's access afresh, as in
+  # the stage's first route. The guides stay: the incremental global route above has given the
+  # touched nets theirs, and every other net keeps the global-route stage's. A new global route
+  # instead took new detours, and mgt-route-8 lost 140 ps of setup on them.
   if {[env_var_equals ECO_FULL_ROUTE 1]} {
     set destroyed 0
+    set unguided {}
     foreach net [$block getNets] {
       if {[$net isSpecial]} {
         continue
+      }
+      if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unguided [$net getName]
       }
       set wire [$net getWire]
       if {$wire ne "NULL"} {
@@ -179,8 +186,10 @@ proc eco_route {before stem tag} {
         incr destroyed
       }
     }
-    puts "$tag: every net routed again ($destroyed wires destroyed)"
-    global_route -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
+    if {[llength $unguided] > 0} {
+      error "$tag: [llength $unguided] nets have no guides to route along, among them [lrange $unguided 0 4]"
+    }
+    puts "$tag: every net routed again along its guides ($destroyed wires destroyed)"
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1
   if {![design_is_routed]} {
