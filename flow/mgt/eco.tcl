@@ -12,24 +12,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] .. scripts eco_route.tcl]
 set block [ord::get_db_block]
 
-# Route the unrouted nets around the others' wires
-# The router keeps every net that still has wires for its first three passes.
-# Where ECO_FULL_ROUTE is 1, every net is routed afresh. Incremental runs on the top stopped with
-# DRT-1231 on g_pipe[1].u_mask.mask_links[21]'s scan enable pin, which no edit had touched
-# (mgt-trim-4, mgt-eco-1), so make runs the step again with such pins' nets listed
+# Route the unrouted nets around the others' wires, or every net again along its guides where
+# ECO_FULL_ROUTE is 1 (flow/scripts/eco_route.tcl)
+# The router keeps every net that still has wires for its first three passes. Incremental runs on
+# the top stopped with DRT-1231 on g_pipe[1].u_mask.mask_links[21]'s scan enable pin, which no edit
+# had touched (mgt-trim-4, mgt-eco-1); make runs the step again with such pins' nets listed
 # (flow/scripts/route_tries.sh).
 proc route_again {} {
   set start [clock seconds]
   if {[env_var_equals ECO_FULL_ROUTE 1]} {
-    set destroyed 0
-    foreach net [[ord::get_db_block] getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-    puts "ECO: every net routed again ($destroyed wires destroyed)"
-    global_route -congestion_report_file $::env(REPORTS_DIR)/5_6_eco_congestion.rpt
+    destroy_every_wire ECO
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_drc.rpt -verbose 1
   puts "ECO: detailed routing took [expr {([clock seconds] - $start + 30) / 60}] min"
@@ -41,6 +33,8 @@ proc route_again {} {
 # Move the fill pins into the span that the base keeps free, in their order from west to east
 # Each pin keeps the layer and size that the base's pin script gives it.
 if {$::env(ECO_STEP) eq "pins"} {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
   set fill_span {460 500}
   set fill_pins {}
   foreach bterm [$block getBTerms] {
@@ -56,11 +50,15 @@ if {$::env(ECO_STEP) eq "pins"} {
     place_pin -pin_name [$bterm getName] -layer M5 -location [list $position 0] -pin_size {0.024 0.192}
     set position [expr {$position + $pitch}]
 
-    # Unroute the pin's net
-    set wire [[$bterm getNet] getWire]
+    # Unroute the pin's net, and disconnect and connect its port again, so that the incremental
+    # global route gives the net guides to the pin's new place
+    set net [$bterm getNet]
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    $bterm disconnect
+    $bterm connect $net
   }
   puts "ECO: [llength $fill_pins] fill pins moved to [lindex $fill_span 0] to [lindex $fill_span 1] um, their nets to route again"
   foreach net [listed_pin_nets 5_6_eco_pins ECO] {
@@ -69,10 +67,9 @@ if {$::env(ECO_STEP) eq "pins"} {
     }
   }
 
-  # Route globally afresh, which gives the moved nets guides to their new pins
-  # The global router keeps no routes in the database, so an incremental run would find none to update.
-  source $::env(FASTROUTE_TCL)
-  global_route
+  # Give the moved nets new guides and keep every other net's
+  # A new global route of every net took new detours (mgt-route-8 lost 140 ps of setup on them).
+  global_route -end_incremental
   route_again
   write_db $::env(RESULTS_DIR)/5_route.odb
   exit
@@ -175,10 +172,10 @@ foreach inst $clock_cells {
 puts "ECO: [llength $clock_cells] clock tree cells held"
 
 # Repair setup with the fill out of the way
-# The global routes give the new nets their first wire estimates and later their guides.
+# The incremental global route, which starts from the base's guides, gives the new nets their
+# first wire estimates and later their guides.
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal
 foreach inst $clock_cells {

@@ -28,6 +28,30 @@ proc listed_pin_nets {stem tag} {
   return $nets
 }
 
+# Destroy the wires of every signal net and keep the guides along which the router routes them again
+# Fails where a net of more than one pin has no guide.
+proc destroy_every_wire {tag} {
+  set destroyed 0
+  set unguided {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unguided [$net getName]
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  if {[llength $unguided] > 0} {
+    error "$tag: [llength $unguided] nets have no guides to route along, among them [lrange $unguided 0 4]"
+  }
+  puts "$tag: every net routed again along its guides ($destroyed wires destroyed)"
+}
+
 # Legalize the new and resized cells around the others, route again every net that an edit touched
 # and the nets of the cells beside them, fill and join the supplies. The cells' masters and places
 # before the edit are a dict from instance name to {master location}. The stem names the step's
@@ -171,25 +195,7 @@ proc eco_route {before stem tag} {
   # touched nets theirs, and every other net keeps the global-route stage's. A new global route
   # instead took new detours, and mgt-route-8 lost 140 ps of setup on them.
   if {[env_var_equals ECO_FULL_ROUTE 1]} {
-    set destroyed 0
-    set unguided {}
-    foreach net [$block getNets] {
-      if {[$net isSpecial]} {
-        continue
-      }
-      if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend unguided [$net getName]
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-      }
-    }
-    if {[llength $unguided] > 0} {
-      error "$tag: [llength $unguided] nets have no guides to route along, among them [lrange $unguided 0 4]"
-    }
-    puts "$tag: every net routed again along its guides ($destroyed wires destroyed)"
+    destroy_every_wire $tag
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1
   if {![design_is_routed]} {
