@@ -113,5 +113,8 @@ alone on ``clkbuf_leaf_32_core_clk_regs_gap7``) has no delay buffer of its
 own to take out and stays late. The hold repair had 869 endpoints to fix
 after the balance. Whether the spread holds when routed is not known at this
 record: ``mgt-route-11`` routed ``mgt-grt-22`` at 6 threads from 18:47 and
-was in its third detailed-routing pass at this record (11,001 violations
-after the first, 1,982 after the second).
+was in its third detailed-routing pass (11,001 violations after the first,
+1,982 after the second) when the build machine was replaced, so it gave no
+routed figure. The clean build of ``runs/clean_build_guided_repair.rst``
+(``mgt-route-12``) reproduced ``mgt-grt-22``'s global-route stage exactly
+and routes it.

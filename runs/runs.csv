@@ -72,7 +72,7 @@ mgt-grt-11,mgt,global route,-47.9,-346.0,-1.5,0,,,,make signoff; 29 min after th
 mgt-route-4,mgt,detailed route,12.2,0.0,,0,0,,16368,make signoff; detailed routing 1 h 17 min; Vt repair 14 of 21 slew drivers (7 with no faster twin) and 178 cells for setup and 339 slowed for hold; SLVT 11.0%; widest channel 11.90 um; every scan chain shifted; make_signoff.rst
 mgt-signoff-5,mgt,sign-off,17.7,0.0,-5.4,,0,2340.6,16368,SIGNOFF FAIL: hold -5.4 ps at FF and -0.7 ps at TT on pipe 0's skid registers from lookup ports (SS met); 16 slew pins (worst 0.362 ns); clock slew 245 ps at TT (32 pins); port skew 40.9 ps (passed); IR 1.49% VDD and 1.23% VSS; DRC none judged (283168 markers in 18 stock classes); LVS pass; 237.4 mW; record renewed; make_signoff.rst
 flat-4,mgt,flat timing,-43.9,-475.9,-3.7,,,,,make flat-timing in make signoff on mgt-route-4 and route-8; func slow setup into partition 3's level mirror through its input hold buffer; hold -3.7 ps at FF in both modes on the lookup_hash[5] port path; make_signoff.rst
-mgt-cts-11,mgt,clock tree,0.0,0.0,,,,,,work tree at 6a9bf60 (views at a 200 ps input slew, input hold margin, every other bank gap buffered, 20% slew margin); 12 leaf buffers moved and 19 added; no register left alone; top_repair_and_views.rst
+mgt-cts-11,mgt,clock tree,0.0,0.0,,,,,,work tree at 6a9bf60 (views at a 200 ps input slew; input hold margin; every other bank gap buffered; 20% slew margin); 12 leaf buffers moved and 19 added; no register left alone; top_repair_and_views.rst
 mgt-grt-12,mgt,global route,-134.9,-725.5,-30.0,0,,,,45 min; 1547 buffers in 1090 nets for slew; setup -25 ps after timing repair and -135 ps after the last slew repair; hold stuck on a lookup port into a skid register (RSZ-0064); detailed routing started and stopped; top_repair_and_views.rst
 mgt-grt-13,mgt,global route,,,,0,,,,the hook with delay cells and a setup repair after the last slew repair on mgt-cts-11; stopped with STA-0116 after 43 min: with two corners loaded the delay cell name matched one lib cell a corner; fixed; top_repair_and_views.rst
 mgt-grt-14,mgt,global route,,,,0,,,,the hook of mgt-grt-13 with the lib cell fixed; 3 delay cells took spare[16] from -30.0 to +17.5 ps; then a crash (signal 11) reading a path found before the edit; fixed; on mgt-grt-12's database the fixed procedure added 32 cells at 27 endpoints (hold +10.0 ps estimated); top_repair_and_views.rst
@@ -123,4 +123,8 @@ signoff-eco-3,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,make signoff-res
 route-13t6,resolver_partition,detailed route,,,,,0,,,route-13's detailed route again at 6 threads beside the top: 1 h 59 min; same violation counts after every pass and the same wire length (311929 um) and via count; databases not compared; clean_build_incremental_repair.rst
 mgt-route-10,mgt,route,5.5,,-26.9,0,,,,make signoff at 0e02815 from route-13's views (from 11:57); partition balance 4 rounds; global route -49.4 ps (TNS -135.6) and hold +10.0 ps; detailed route 1 h 41 min to 0 violations; after the Vt repair setup +5.45 ps at SS and hold -26.94 ps at FF; repair after routing (55 cells) stopped with the machine then by DRT-1231 and DRT-0206 and again by DRT-1231 twice at 73b43e2 (third try routing at this record); no repaired database; clean_build_incremental_repair.rst
 mgt-grt-22,mgt,global route,-53.6,-63.0,-2.2,0,,,,mgt-route-10's clock tree database with the port register balance on the global routes (6 threads; 121 clock buffers added and 2 delay buffers taken out in 5 rounds); 812 port registers from 732.0 to 810.1 ps with 3 beyond 45.45 ps of their mean on the global-route estimate (mgt-route-10: 637.6 to 857.3 ps and 69); port_register_balance.rst
-mgt-route-11,mgt,detailed route,,,,,,,,mgt-grt-22 routed at 6 threads from 18:47; 11001 violations after the first pass and 1982 after the second; in detailed routing at this record; port_register_balance.rst
+mgt-route-11,mgt,detailed route,,,,,,,,mgt-grt-22 routed at 6 threads from 18:47; 11001 violations after the first pass and 1982 after the second; stopped with the build machine, which was replaced; no routed figure; port_register_balance.rst
+route-14,resolver_partition,route,,,,0,0,,,make signoff from an empty build folder on a new build machine (21:39 to views 01:03 at 8 threads); detailed route 1 h 27 min; repair 1 buffer routed at its third try (DRT-1231 on two scan enable pins); clean_build_guided_repair.rst
+signoff-16,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,SIGNOFF PASS (29 checks) in make signoff at 86a19a4 on route-14; the figures of signoff-15; clean_build_guided_repair.rst
+route-14f,resolver_partition,repair,,,7.7,,0,,,route-14's repair on a copy with every net routed again along its kept guides (6 threads; 1 h 46 min in one try); setup met and hold +7.69 ps at FF against +6.64 ps incremental; 6 pins over the slew limit (324.7 ps); the partition stays incremental; clean_build_guided_repair.rst
+mgt-route-12,mgt,route,-53.6,-63.0,-2.2,0,,,,make signoff at 86a19a4 from route-14's views (from 01:03); global route identical to mgt-grt-22 (port register balance 121 buffers added and 2 taken out; overflow 0; 42 min); TT clock slew 29.9 ps at the tree stage; detailed route at 12 threads from 02:20 and running at this record; clean_build_guided_repair.rst

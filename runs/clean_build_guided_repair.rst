@@ -1,0 +1,113 @@
+Clean build on a new build machine, and the repair route along kept guides
+==========================================================================
+
+This record covers a ``make signoff`` from an empty build folder on a new
+build machine (the earlier build folders were gone), and the change of the
+top's repair after routing from incremental routes to a route of every net
+along its kept guides. Figures come from the flow's logs, from ``signoff``
+and from probe sessions named below (scripts not part of the project).
+
+The run
+-------
+
+``make signoff`` ran in a work tree at 8 threads, started at 21:39 at
+``d458fd9``. The work tree was moved to ``613aa73`` during the partition's
+placement and to ``86a19a4`` during the partition's repair after routing.
+Both commits change the top's route stage and ECO and the shared routing
+procedure (``flow/scripts/eco_route.tcl``); the partition's incremental
+repair route is the same in all three. The top's build started at 01:03 and
+read the Makefile and scripts of ``86a19a4``.
+
+Partition (``route-14``, ``signoff-16``)
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - synthesis to global route (22,215 cells synthesized)
+     - 21:39 to 22:09
+   * - detailed route, 8 threads
+     - 1 h 27 min, 0 violations
+   * - repair after routing (1 buffer), incremental
+     - 23:41 to about 00:55, three tries
+   * - final report, GDS and the three timing views
+     - to 01:03
+   * - ``signoff run signoff/resolver_partition.toml``
+     - 01:03 to 01:18
+
+The repair's first two tries stopped with DRT-1231 on scan enable pins
+(``g_resolver[1].u_resolver.level_masks[79]``, then
+``g_resolver[0].u_resolver.candidates[32]``), each net was listed for the
+next try (``flow/scripts/route_tries.sh``), and the third try routed to 0
+violations. ``signoff-16`` gave SIGNOFF PASS (29 checks) with the figures of
+``signoff-15``: setup +15.6 ps at SS, hold +6.6 ps at FF, 46.0 mW.
+
+Guides on the routed databases
+------------------------------
+
+A probe session counted each signal net's guides: the partition's
+``5_1_grt.odb``, ``5_2_route.odb`` and ``6_final.odb`` keep a guide set for
+every net of more than one pin (26,524 nets; 26,525 after the repair
+buffer). A session that read ``5_1_grt.odb`` and ran
+``global_route -start_incremental``, moved three buffers and ended the
+incremental route rerouted 5 nets, so the incremental global route starts
+from the stored guides. Three ports moved with ``place_pin`` on a copy of
+``5_2_route.odb`` got no new guides from the incremental route (0 nets
+rerouted) until each port was disconnected from its net and connected again
+(3 nets rerouted); the top's ECO now does that for the fill pins
+(``flow/mgt/eco.tcl``).
+
+A route of every net along its guides
+-------------------------------------
+
+From ``613aa73``, ``ECO_FULL_ROUTE = 1`` destroys every signal net's wires
+after the incremental global route and routes every net again along the
+guides that it has, in place of a new global route of every net, which took
+new detours in ``mgt-route-8`` (140 ps of setup lost). The top sets it,
+because its incremental repair routes stopped with DRT-1231 in four of four
+tries on ``mgt-route-10``. The procedure fails where a net of more than one
+pin has no guide; a session that cleared one net's guides on the
+partition's routed copy saw it fail.
+
+``route-14f`` tried it on the partition: the repair session at 6 threads on
+a copy of ``route-14``'s database before its repair, with
+``ECO_FULL_ROUTE = 1``. Probe sessions then extracted both routed results in
+the repair script's extract step at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair route
+     - detailed route
+     - setup at SS
+     - hold at FF
+     - pins over 320 ps
+   * - incremental, three tries (``route-14``)
+     - about 1 h 14 min for the three tries, 8 threads
+     - met
+     - +6.64 ps
+     - none
+   * - every net along its guides (``route-14f``)
+     - 1 h 46 min in one try, 6 threads
+     - met
+     - +7.69 ps
+     - 6, up to 324.7 ps
+
+Routed again along the same guides, the partition kept its timing within
+about 1 ps, but six pins of one net's loads came out up to 4.7 ps over the
+slew limit, which the incremental route had left alone. The partition keeps
+the incremental repair route, which finished in less time here. The top
+routes every net again.
+
+Top (``mgt-route-12``)
+----------------------
+
+The top's tree gave a TT clock slew of 29.9 ps at the tree stage with no pin
+over the limit. Its global-route stage reproduced ``mgt-grt-22`` exactly:
+the partition balance in 5 rounds, the port register balance adding 121
+clock buffers and taking out 2 in 5 rounds (1,064 port registers by the
+flow's count, 22 beyond 45.45 ps of their mean), setup -53.6 ps (TNS
+-63.0 ps) and hold -2.2 ps, overflow 0, in 42 min. Detailed routing
+started at 02:20 at 12 threads and was running at this record.

@@ -41,7 +41,8 @@ passed (`mgt-lvs-1`); the make file now names the partition's files in the
 build folder that it uses.
 
 - **Partition: SIGNOFF PASS** (`signoff-14` on `route-12`, and again
-  `signoff-15` on `route-13` at `0e02815`): setup +15.6 ps
+  `signoff-15` on `route-13` at `0e02815` and `signoff-16` on `route-14`
+  at `86a19a4`, each from an empty build folder): setup +15.6 ps
   at SS, hold +6.6 ps at FF, slew within 0.32 ns, TT clock slew 30.7 ps,
   port skew 25.5 ps, IR drop 0.30%, 46.0 mW. `route-12`'s netlists are
   identical to `route-11`'s.
@@ -72,11 +73,19 @@ build folder that it uses.
   twice (DRT-1231 on a scan enable pin, then DRT-0206 on the `link_clk`
   root net), and was started again at `73b43e2`, which keeps clock and port
   nets' wires. Its first two tries stopped on two more scan enable pins
-  without an access point (DRT-1231), and the third was routing at this
-  commit, so the top has no sign-off from this build and its ECO has not
-  run.
-  On this machine the partition took 3 h 11 min and the whole run takes
-  longer than a working day of the build machine.
+  without an access point (DRT-1231), and the build machine was replaced
+  during the third, so the top has no sign-off from this build and its ECO
+  has not run.
+- **Clean build on the new build machine**
+  (`runs/clean_build_guided_repair.rst`): `make signoff` from an empty
+  build folder, started at `d458fd9` and moved to `86a19a4` before the top
+  began. The partition (`route-14`) took 3 h 24 min to its views, its
+  repair routed at the third try after two more DRT-1231 stops, and it
+  signed off (`signoff-16`, the figures above). The top (`mgt-route-12`)
+  reproduced `mgt-grt-22`'s global route exactly (setup -53.6 ps, hold
+  -2.2 ps, overflow 0) and was in detailed routing at 12 threads at this
+  commit; its repair after routing now routes every net again along the
+  kept guides (`613aa73`).
 - **Port register balance** (`runs/port_register_balance.rst`): the
   global-route estimate reads every routed leaf of the top's tree 78 ps late
   within 10 ps (standard deviation), so from `c1846e4` the global-route
@@ -84,8 +93,8 @@ build folder that it uses.
   `mgt-route-10`'s tree (`mgt-grt-22`) the port registers went from
   637.6-857.3 ps (69 beyond 45.45 ps of their mean) to 732.0-810.1 ps (3
   beyond), with setup -53.6 ps and hold -2.2 ps before routing.
-  `mgt-route-11` was routing it at this commit; no routed figure was
-  read.
+  `mgt-route-11` stopped with the old build machine before it had a
+  routed figure; `mgt-route-12` routes the same global routes.
 - **Own checks**: scan shift through all 43 chains, the four-state reset
   check, channels and SLVT share (13.8% and 9.9%) pass, and each case check
   fails on its bad input; partition utilization is 44.8% against 46% within
@@ -172,17 +181,20 @@ off under its own configuration with the budgets that the top's ECO implies
 - **Partition utilization** is 44.8%, outside 46% within one point: the
   outline was fixed at RTL freeze and the queue's dead fourth entry has been
   removed since.
-- **Repair after routing** (class 8) now ends the top's route stage as well
-  as the partition's. It routes only the touched nets again, and a pin
-  without an access point (`DRT-1231`) adds its net to the next try
-  (`flow/scripts/route_tries.sh`). Routed afresh, every net took new
-  detours and `mgt-route-8` lost 140 ps of setup. A repair route still
-  costs as much time as a whole route (43 minutes for one buffer in
-  `route-13`, 40 to 90 minutes a try for the top's 55 cells in
-  `mgt-route-10`), and each try may stop on another scan enable pin
-  without an access point (three different pins in four stopped tries). The
-  router stops at the first such pin, so the tries find them one at a time.
-  This blocks the top's sign-off, and it is the next item.
+- **Repair after routing** (class 8) ends both levels' route stages. The
+  partition routes only the touched nets again, and a pin without an access
+  point (`DRT-1231`) adds its net to the next try
+  (`flow/scripts/route_tries.sh`): three tries and about 74 minutes for one
+  buffer in `route-14`. The top's incremental tries stopped on a different
+  scan enable pin each time (four of four in `mgt-route-10`), so from
+  `613aa73` the top destroys every wire after the incremental global route
+  and routes every net again along its kept guides (`ECO_FULL_ROUTE`), in
+  place of a new global route of every net, whose new detours cost
+  `mgt-route-8` 140 ps of setup. On the partition (`route-14f`) that route
+  took 1 h 46 min at 6 threads in one try, kept setup met and hold within
+  about 1 ps, and left 6 pins up to 4.7 ps over the slew limit, so the
+  partition stays incremental. The top's first repair of this kind runs in
+  `mgt-route-12`; no top result of it is known at this commit.
 - OpenROAD reads its main script as it runs it: a script edited during a
   flow session breaks that session (`mgt-trim-5`).
 - The floorplan check's scan trace follows only buffers, takes the first flop
@@ -229,7 +241,12 @@ each with its log in `build/signoff_steps/`. In the clean build of
 `runs/clean_build.rst` (8 threads, beside other runs) the partition took
 1 h 28 min to its views and its sign-off 6 min; the top took 2 h 21 min from
 synthesis to GDS (two whole detailed routes of 41 and about 40 minutes), its
-sign-off 25 min beside the other checks.
+sign-off 25 min beside the other checks. On the newer build machine of
+`runs/clean_build_guided_repair.rst` the partition took 3 h 24 min to its
+views and its sign-off 15 min, and the top 1 h 17 min from synthesis to its
+global routes. Flow runs use 8 threads (`NUM_CORES`), except the top's
+detailed routes and repair, which use 12 (`ROUTE_CORES_mgt`), since only the
+partition's sign-off runs beside them.
 
 | command | does |
 |---|---|
@@ -237,7 +254,7 @@ sign-off 25 min beside the other checks.
 | `make LEVEL-STAGE` | one stage of a level (`resolver_partition` or `mgt`; `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`) |
 | `make resolver_partition-views` | the partition's LEF and Liberty views for the top, one corner a session, from its final database |
 | `make LEVEL-vt-repair` | on the routed database, swaps the drivers of nets over the slew limit to SLVT and, where the level sets margins, repairs setup and hold by threshold voltage; the route stage also runs it |
-| `make LEVEL-repair` | repairs slew and hold with new cells on the routed database at the slow corner, then routes the touched nets, their neighbours' and, on `DRT-1231`, the stopped pin's net in a new try (`flow/scripts/route_tries.sh`). Both levels' route stages end with it |
+| `make LEVEL-repair` | repairs slew and hold with new cells on the routed database (the partition at the slow corner, the top at slow and fast), then routes the touched nets, their neighbours' and, on `DRT-1231`, the stopped pin's net in a new try (`flow/scripts/route_tries.sh`); the top routes every net again along its kept guides. Both levels' route stages end with it |
 | `make mgt-clock-trim` | the clock trim on the routed top (off, `CLOCK_TRIM`; see `runs/clock_trim.rst`) |
 | `make scan-shift` | shifts a pattern through every scan chain of both levels |
 | `make flat-timing` | times both levels flat in `sta` with their netlists and parasitics |
