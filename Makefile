@@ -173,6 +173,11 @@ CLOCK_TRIM_LEVELS :=
 clock_slew = $(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=4_2_clock_slew \
 		CORNERS=typ CLOCK_SLEW_SOURCE=4_cts.odb
 
+# Steps of make signoff after the build groups read the databases and never build them: where a
+# build failed and make deleted its database, the later steps each started the route again, side
+# by side in one build folder (mgt-route-12).
+no_build = $(if $(NO_BUILD),@echo "$@ is missing or out of date: NO_BUILD forbids building it"; exit 1)
+
 define level_stages
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-vt-repair $(1)-repair $(1)-clock-trim $(1)-finish
 
@@ -181,24 +186,28 @@ $(1)-synth: $($(1)_needs)
 	$(call flow,$(1)) synth
 
 $(call results,$(1))/1_synth.odb $(call results,$(1))/1_2_yosys.v &: $(RTL) $(wildcard $(PROJECT)/constraints/$(1).*.sdc) | $($(1)_needs)
+	$$(no_build)
 	$(call flow,$(1)) synth
 
 $(1)-floorplan: $(call results,$(1))/1_synth.odb
 	$(call flow,$(1)) do-floorplan
 
 $(call results,$(1))/2_floorplan.odb: $(call missing,$(call results,$(1))/1_synth.odb)
+	$$(no_build)
 	$(call flow,$(1)) do-floorplan
 
 $(1)-global-place: $(call results,$(1))/2_floorplan.odb
 	$(call flow,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(call results,$(1))/3_3_place_gp.odb: $(call missing,$(call results,$(1))/2_floorplan.odb)
+	$$(no_build)
 	$(call flow,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(1)-place: $(call results,$(1))/2_floorplan.odb
 	$(call flow,$(1)) do-place
 
 $(call results,$(1))/3_place.odb: $(call missing,$(call results,$(1))/2_floorplan.odb)
+	$$(no_build)
 	$(call flow,$(1)) do-place
 
 $(1)-cts: $(call results,$(1))/3_place.odb
@@ -206,6 +215,7 @@ $(1)-cts: $(call results,$(1))/3_place.odb
 	$(call clock_slew,$(1))
 
 $(call results,$(1))/4_cts.odb: $(call missing,$(call results,$(1))/3_place.odb)
+	$$(no_build)
 	$(call flow,$(1)) do-cts
 	$(call clock_slew,$(1))
 
@@ -213,6 +223,7 @@ $(1)-grt: $(call results,$(1))/4_cts.odb
 	$(call flow,$(1)) do-grt
 
 $(call results,$(1))/5_1_grt.odb: $(call missing,$(call results,$(1))/4_cts.odb)
+	$$(no_build)
 	$(call flow,$(1)) do-grt
 
 $(1)-route: $(call results,$(1))/5_1_grt.odb
@@ -223,6 +234,7 @@ $(1)-route: $(call results,$(1))/5_1_grt.odb
 	$(if $(filter $(1),$(ROUTE_REPAIR_LEVELS)),$(call route_repair,$(1)))
 
 $(call results,$(1))/5_route.odb: $(call missing,$(call results,$(1))/5_1_grt.odb)
+	$$(no_build)
 	$(call flow,$(1)) do-5_2_route $(call route_cores,$(1))
 	$(call flow,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(if $(filter $(1),$(CLOCK_TRIM_LEVELS)),$(call clock_trim,$(1)))
@@ -246,6 +258,7 @@ $(1)-finish: $(call results,$(1))/5_route.odb
 	$(call flow,$(1)) do-gds
 
 $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.gds &: $(call missing,$(call results,$(1))/5_route.odb)
+	$$(no_build)
 	$(call flow,$(1)) do-finish
 	$(call flow,$(1)) do-gds
 endef
@@ -444,6 +457,8 @@ SIGNOFF_GROUPS := resolver_partition-views \
 	"signoff-mgt scan-shift scan-shift-case xcheck xcheck-case check-targets check-targets-case mgt-eco-build signoff-resolver_partition-eco" \
 	"flat-timing flat-timing-case signoff-mgt-eco scan-shift-eco check-targets-eco" \
 	"flat-timing-eco check-eco-size views"
+# The first groups build the levels' databases; the later ones only read them (NO_BUILD).
+SIGNOFF_BUILD_GROUPS ?= 2
 SIGNOFF_STEPS := signoff-resolver_partition mgt-build signoff-mgt scan-shift scan-shift-case xcheck xcheck-case \
 	flat-timing flat-timing-case check-targets check-targets-case mgt-eco-build signoff-resolver_partition-eco \
 	signoff-mgt-eco scan-shift-eco check-targets-eco flat-timing-eco
@@ -452,11 +467,14 @@ SIGNOFF_STEPS := signoff-resolver_partition mgt-build signoff-mgt scan-shift sca
 signoff:
 	mkdir -p $(BUILD)/signoff_steps
 	failed=""; \
+	number=0; \
 	for group in $(SIGNOFF_GROUPS); do \
 		jobs=""; \
+		number=$$((number + 1)); \
+		no_build=$$([ $$number -gt $(SIGNOFF_BUILD_GROUPS) ] && echo NO_BUILD=1 || true); \
 		for step in $$group; do \
 			echo "signoff: $$step started at $$(date +%H:%M)"; \
-			$(MAKE) -j1 --no-print-directory $$step > $(BUILD)/signoff_steps/$$step.log 2>&1 & \
+			$(MAKE) -j1 --no-print-directory $$step $$no_build > $(BUILD)/signoff_steps/$$step.log 2>&1 & \
 			jobs="$$jobs $$!:$$step"; \
 		done; \
 		for job in $$jobs; do \

@@ -69,7 +69,7 @@ if {$::env(ECO_STEP) eq "pins"} {
 
   # Give the moved nets new guides and keep every other net's
   # A new global route of every net took new detours (mgt-route-8 lost 140 ps of setup on them).
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   route_again
   write_db $::env(RESULTS_DIR)/5_route.odb
   exit
@@ -246,7 +246,7 @@ dict for {name net} $touched {
   }
 }
 puts "ECO: $added cells added, $moved moved, $resized resized, [dict size $touched] nets to route again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 if {[dict size $touched]} {
   route_again
 }

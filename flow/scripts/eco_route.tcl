@@ -185,7 +185,10 @@ proc eco_route {before stem tag} {
 
   # Route the touched nets around the others' wires
   # The router keeps every net that still has wires for its first three passes.
-  global_route -end_incremental
+  # The new guides may cross full global-route cells: on the top's routed database of mgt-route-12,
+  # whose global routes had no overflow, the incremental route of the repair's 607 nets stopped
+  # with GRT-0116. The detailed router, which routes on tracks, then clears the overflow or fails.
+  global_route -end_incremental -allow_congestion
 
   # Or route every net again along its guides, where ECO_FULL_ROUTE is 1
   # The incremental routes of the top's repair after routing stopped with DRT-1231 on a scan enable
