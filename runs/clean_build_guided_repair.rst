@@ -110,4 +110,57 @@ the partition balance in 5 rounds, the port register balance adding 121
 clock buffers and taking out 2 in 5 rounds (1,064 port registers by the
 flow's count, 22 beyond 45.45 ps of their mean), setup -53.6 ps (TNS
 -63.0 ps) and hold -2.2 ps, overflow 0, in 42 min. Detailed routing
-started at 02:20 at 12 threads and was running at this record.
+started at 02:20 at 12 threads and ended at 03:32 with 0 violations after
+1 h 12 min (1 h 41 min at 8 threads in ``mgt-route-10``).
+
+A probe session read the clock arrival at SS of the 1,064 registers that a
+data port reaches through combinational cells (scan, reset and clock ports
+left out, as the port register balance counts them), on the routed
+database with the extraction that the Vt repair wrote:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - earliest
+     - mean
+     - latest
+     - beyond 45.45 ps of the mean
+   * - ``mgt-route-12``, global routes, global-route estimate
+     - 732.0 ps
+     - 757.7 ps
+     - 810.1 ps
+     - 19
+   * - ``mgt-route-12``, routed, extracted
+     - 645.0 ps
+     - 683.5 ps
+     - 735.2 ps
+     - 19
+   * - ``mgt-route-10``, routed, extracted (812 registers, ``runs/port_register_balance.rst``)
+     - 551.6 ps
+     - 674.2 ps
+     - 776.3 ps
+     - not counted
+
+Routed, the balanced port registers spread over 90 ps in place of 225 ps,
+and the global-route estimate read every one of them 74 ps late on average,
+as the balance assumed. The latest are pipe 1's skid head registers
+(``g_pipe[1].u_ingress.head[*]``, up to 735.2 ps, 51.7 ps after the mean)
+and the single register ``u_config.cfg_out_data[42]`` (733.3 ps); the
+earliest are the config port's input registers (``u_config.in_data_q[*]``,
+645.0 ps, 38.5 ps before it). Sign-off's own count and reference were not
+read on this database. The same probe read setup -15.2 ps and hold -12.7 ps
+at SS before the Vt repair.
+
+The repair after routing then stopped before its detailed route: the
+incremental global route of its 607 nets (54 new cells and their
+neighbours) ended with GRT-0116 (congestion), although the stage's global
+routes had none. Make deleted the route stage's database, and the next
+group of ``make signoff`` started three detailed routes of the top at once
+in the same build folder (sign-off, the ECO and the scan shift each rebuilt
+the missing database). They were stopped by hand. ``02c10da`` lets the
+incremental global route end with congestion and forbids the steps after
+the build groups to build databases (``NO_BUILD``; seen failing on a
+missing route database). The top's route stage was resumed at ``02c10da``
+from its routed database (``5_3_fillcell.odb``), with the Vt repair and
+the repair again; the make signoff groups from ``mgt-build`` on follow it.

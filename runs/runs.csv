@@ -123,8 +123,8 @@ signoff-eco-3,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,make signoff-res
 route-13t6,resolver_partition,detailed route,,,,,0,,,route-13's detailed route again at 6 threads beside the top: 1 h 59 min; same violation counts after every pass and the same wire length (311929 um) and via count; databases not compared; clean_build_incremental_repair.rst
 mgt-route-10,mgt,route,5.5,,-26.9,0,,,,make signoff at 0e02815 from route-13's views (from 11:57); partition balance 4 rounds; global route -49.4 ps (TNS -135.6) and hold +10.0 ps; detailed route 1 h 41 min to 0 violations; after the Vt repair setup +5.45 ps at SS and hold -26.94 ps at FF; repair after routing (55 cells) stopped with the machine then by DRT-1231 and DRT-0206 and again by DRT-1231 twice at 73b43e2 (third try routing at this record); no repaired database; clean_build_incremental_repair.rst
 mgt-grt-22,mgt,global route,-53.6,-63.0,-2.2,0,,,,mgt-route-10's clock tree database with the port register balance on the global routes (6 threads; 121 clock buffers added and 2 delay buffers taken out in 5 rounds); 812 port registers from 732.0 to 810.1 ps with 3 beyond 45.45 ps of their mean on the global-route estimate (mgt-route-10: 637.6 to 857.3 ps and 69); port_register_balance.rst
-mgt-route-11,mgt,detailed route,,,,,,,,mgt-grt-22 routed at 6 threads from 18:47; 11001 violations after the first pass and 1982 after the second; stopped with the build machine, which was replaced; no routed figure; port_register_balance.rst
+mgt-route-11,mgt,detailed route,,,,,,,,mgt-grt-22 routed at 6 threads from 18:47; 11001 violations after the first pass and 1982 after the second; stopped with the build machine (replaced since); no routed figure; port_register_balance.rst
 route-14,resolver_partition,route,,,,0,0,,,make signoff from an empty build folder on a new build machine (21:39 to views 01:03 at 8 threads); detailed route 1 h 27 min; repair 1 buffer routed at its third try (DRT-1231 on two scan enable pins); clean_build_guided_repair.rst
 signoff-16,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,SIGNOFF PASS (29 checks) in make signoff at 86a19a4 on route-14; the figures of signoff-15; clean_build_guided_repair.rst
 route-14f,resolver_partition,repair,,,7.7,,0,,,route-14's repair on a copy with every net routed again along its kept guides (6 threads; 1 h 46 min in one try); setup met and hold +7.69 ps at FF against +6.64 ps incremental; 6 pins over the slew limit (324.7 ps); the partition stays incremental; clean_build_guided_repair.rst
-mgt-route-12,mgt,route,-53.6,-63.0,-2.2,0,,,,make signoff at 86a19a4 from route-14's views (from 01:03); global route identical to mgt-grt-22 (port register balance 121 buffers added and 2 taken out; overflow 0; 42 min); TT clock slew 29.9 ps at the tree stage; detailed route at 12 threads from 02:20 and running at this record; clean_build_guided_repair.rst
+mgt-route-12,mgt,route,-15.2,,-12.7,0,0,,,make signoff at 86a19a4 from route-14's views (from 01:03); global route identical to mgt-grt-22 (overflow 0; 42 min); TT clock slew 29.9 ps at the tree stage; detailed route 1 h 12 min at 12 threads to 0 violations; probe on the routed extraction: 1064 port registers 645.0 to 735.2 ps about 683.5 ps with 19 beyond 45.45 ps (mgt-route-10 552 to 776 ps) and setup -15.2 ps and hold -12.7 ps at SS before the Vt repair; repair stopped with GRT-0116 and three later make signoff steps rebuilt the route side by side until stopped by hand; resumed at 02c10da from its routed database; clean_build_guided_repair.rst

@@ -83,9 +83,12 @@ build folder that it uses.
   repair routed at the third try after two more DRT-1231 stops, and it
   signed off (`signoff-16`, the figures above). The top (`mgt-route-12`)
   reproduced `mgt-grt-22`'s global route exactly (setup -53.6 ps, hold
-  -2.2 ps, overflow 0) and was in detailed routing at 12 threads at this
-  commit; its repair after routing now routes every net again along the
-  kept guides (`613aa73`).
+  -2.2 ps, overflow 0) and routed to 0 violations in 1 h 12 min at 12
+  threads. Its repair after routing, which now routes every net again along
+  the kept guides (`613aa73`), stopped at its incremental global route
+  (GRT-0116), and make's later steps then started the route again side by
+  side until stopped by hand; `02c10da` fixes both, and the route stage was
+  resumed from the routed database at this commit.
 - **Port register balance** (`runs/port_register_balance.rst`): the
   global-route estimate reads every routed leaf of the top's tree 78 ps late
   within 10 ps (standard deviation), so from `c1846e4` the global-route
@@ -94,7 +97,11 @@ build folder that it uses.
   637.6-857.3 ps (69 beyond 45.45 ps of their mean) to 732.0-810.1 ps (3
   beyond), with setup -53.6 ps and hold -2.2 ps before routing.
   `mgt-route-11` stopped with the old build machine before it had a
-  routed figure; `mgt-route-12` routes the same global routes.
+  routed figure. `mgt-route-12` routed the same global routes, and a probe
+  on its routed extraction read the 1,064 port registers at 645.0-735.2 ps
+  about a mean of 683.5 ps (19 beyond 45.45 ps; the latest pipe 1's skid
+  head registers, 51.7 ps after the mean), against 552-776 ps in
+  `mgt-route-10`. Sign-off has not read this database.
 - **Own checks**: scan shift through all 43 chains, the four-state reset
   check, channels and SLVT share (13.8% and 9.9%) pass, and each case check
   fails on its bad input; partition utilization is 44.8% against 46% within
