@@ -164,3 +164,17 @@ the build groups to build databases (``NO_BUILD``; seen failing on a
 missing route database). The top's route stage was resumed at ``02c10da``
 from its routed database (``5_3_fillcell.odb``), with the Vt repair and
 the repair again; the make signoff groups from ``mgt-build`` on follow it.
+
+The Vt repair of the resumed stage (45 cells to SLVT for setup, 80 slowed
+for hold) left setup at -13.25 ps at SS and hold at -21.32 ps at FF in the
+flow's session. A probe on the Vt-repaired database with the repair step's
+extraction read the one setup miss: ``g_bank[1].u_bank.u_ram``'s
+``rd_out[38]`` to ``g_pipe[0].u_return.req_devices[38]`` through an
+``AO22x1``, an ``OR4x2`` and four ``BUFx12f`` repeaters, all SLVT, so the Vt
+repair has nothing left to swap. The bank's clock arrives at 784.2 ps and
+the return register's at 618.3 ps, so 166 ps of the period go to clock
+skew; the next endpoints have +5.1 ps and more. The repair after routing
+repairs slew and hold only, so this miss stays unless the routes move it.
+The repair's route of every net along its guides started at about 03:58
+and was running at this record.
+
