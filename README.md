@@ -172,7 +172,13 @@ off under its own configuration with the budgets that the top's ECO implies
   `signoff/pending` with `mgt-signoff-7`'s figures.
 - **Top setup and hold** in `mgt-signoff-7` (-100.5 ps, -54.9 ps): not
   pending; they follow the late routed clock (mean port-register arrival
-  791 ps against 630 ps on placement).
+  791 ps against 630 ps on placement). In `mgt-route-12`, after the Vt
+  repair, the flow's session reads setup -13.25 ps at SS and hold
+  -21.32 ps at FF before the repair after routing. The setup miss is one
+  path, from bank 1's read data to pipe 0's return register
+  `req_devices[38]`: the bank is clocked 166 ps after the register, and
+  every cell on the path is already SLVT. Delaying that return register
+  leaf is the next step.
 - **Partition budgets at the top** (class 1): `flat-7` reads 110 pins over
   budget: request inputs arrive up to 133.9 ps late into partition 0 (the
   return registers' weak drivers, `SDFHx1` and `INVx1`, and the partitions'
