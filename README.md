@@ -177,8 +177,10 @@ off under its own configuration with the budgets that the top's ECO implies
   -21.32 ps at FF before the repair after routing. The setup miss is one
   path, from bank 1's read data to pipe 0's return register
   `req_devices[38]`: the bank is clocked 166 ps after the register, and
-  every cell on the path is already SLVT. Delaying that return register
-  leaf is the next step.
+  every cell on the path is already SLVT. A later clock at that register
+  would also delay its request outputs, which already reach partition 0
+  late in `flat-7`, so an earlier bank clock is the better candidate; it
+  has not been tried.
 - **Partition budgets at the top** (class 1): `flat-7` reads 110 pins over
   budget: request inputs arrive up to 133.9 ps late into partition 0 (the
   return registers' weak drivers, `SDFHx1` and `INVx1`, and the partitions'
