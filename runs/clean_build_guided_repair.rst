@@ -176,5 +176,9 @@ the return register's at 618.3 ps, so 166 ps of the period go to clock
 skew; the next endpoints have +5.1 ps and more. The repair after routing
 repairs slew and hold only, so this miss stays unless the routes move it.
 The repair's route of every net along its guides started at about 03:58
-and was running at this record.
+(54 new cells; the incremental global route now ended with a congestion
+warning, GRT-0115, in place of the error). It left 10,786, 1,977 and 1,450
+violations after its first three passes, against 10,947, 1,977 and 1,326
+in the stage's first route, and was still routing at 05:14, at this
+record. No result of the repair, finish or sign-off was read.
 
