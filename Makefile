@@ -15,9 +15,10 @@ export TMPDIR := /tmp
 RESOLVERS ?=
 VARIANT ?= $(if $(RESOLVERS),resolvers$(RESOLVERS),base)
 NUM_CORES ?= 8
-# The top's detailed routes run at their own fixed count: in make signoff nothing but the
-# partition's sign-off runs beside them, and the router gave the same violations after every pass,
-# wire length and vias at 6 threads as at 8 (route-13t6).
+# Detailed routes and repairs run at their own fixed counts: in make signoff nothing runs beside the
+# partition's, and only the partition's sign-off beside the top's. The router gave the same
+# violations after every pass, wire length and vias at 6 threads as at 8 (route-13t6).
+ROUTE_CORES_resolver_partition := 12
 ROUTE_CORES_mgt := 12
 route_cores = NUM_CORES=$(or $(ROUTE_CORES_$(1)),$(NUM_CORES))
 PLACED ?= 3_3_place_gp

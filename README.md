@@ -259,9 +259,9 @@ synthesis to GDS (two whole detailed routes of 41 and about 40 minutes), its
 sign-off 25 min beside the other checks. On the newer build machine of
 `runs/clean_build_guided_repair.rst` the partition took 3 h 24 min to its
 views and its sign-off 15 min, and the top 1 h 17 min from synthesis to its
-global routes. Flow runs use 8 threads (`NUM_CORES`), except the top's
-detailed routes and repair, which use 12 (`ROUTE_CORES_mgt`), since only the
-partition's sign-off runs beside them.
+global routes. Flow runs use 8 threads (`NUM_CORES`), except both levels'
+detailed routes and repairs, which use 12 (`ROUTE_CORES_resolver_partition`,
+`ROUTE_CORES_mgt`), since at most the partition's sign-off runs beside them.
 
 | command | does |
 |---|---|
