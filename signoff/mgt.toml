@@ -104,7 +104,12 @@ reason = "the core reset pin is synchronized before it is used"
 # Hash bits that no resolver reads
 [[allow]]
 what = "unread_input"
-names = ["lookup_hash"]
+names = [
+  "lookup_hash[7]", "lookup_hash[8]", "lookup_hash[9]", "lookup_hash[10]", "lookup_hash[11]",
+  "lookup_hash[19]", "lookup_hash[20]", "lookup_hash[21]", "lookup_hash[22]", "lookup_hash[23]",
+  "lookup_hash[31]", "lookup_hash[32]", "lookup_hash[33]", "lookup_hash[34]", "lookup_hash[35]",
+  "lookup_hash[43]", "lookup_hash[44]", "lookup_hash[45]", "lookup_hash[46]", "lookup_hash[47]",
+]
 reason = "a lookup carries a 12-bit flow hash, and a resolver takes the first link at or after its low seven bits, so bits 11 to 7 of each pipe are unread"
 
 [[coverage.exclude]]

@@ -30,7 +30,13 @@ if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -
   exit 1
 fi
 
-# Run every entry of runs.txt
+# Take the runs that sign-off's bench check makes
+if ! runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); then
+  echo "run.sh: no bench runs in design.json"
+  exit 1
+fi
+
+# Run each
 failed=0
 passed=0
 while read -r line; do
@@ -53,7 +59,7 @@ while read -r line; do
     echo "  FAIL (exit $status, $milliseconds ms), log $log"
     failed=$((failed + 1))
   fi
-done < tb/runs.txt
+done <<< "$runs"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ] && [ $passed -gt 0 ]

@@ -265,7 +265,7 @@ detailed routes and repairs, which use 12 (`ROUTE_CORES_resolver_partition`,
 
 | command | does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs its twelve runs |
+| `make bench` | builds the testbench with Verilator and runs the twelve runs of sign-off's bench check (design.json), whose `conflicts` run includes the bank arbiters' order check (`+test=arbiter_order` alone) |
 | `make LEVEL-STAGE` | one stage of a level (`resolver_partition` or `mgt`; `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`) |
 | `make resolver_partition-views` | the partition's LEF and Liberty views for the top, one corner a session, from its final database |
 | `make LEVEL-vt-repair` | on the routed database, swaps the drivers of nets over the slew limit to SLVT and, where the level sets margins, repairs setup and hold by threshold voltage; the route stage also runs it |
