@@ -1,12 +1,12 @@
 Moissac-MGT integration notes
 =============================
 
-Moissac-MGT is delivered as one hard block, ``mgt``, of about 562 x 256 um
-(estimate until the outline is fixed at RTL freeze). It contains four copies
-of the hardened resolver partition and 28 SRAMs. You place it with its long
-south edge against the cell-switch core. This note tells you what to connect
-and how. The behaviour at the ports is specified in *Moissac-MGT interface*,
-and the port budgets in *Moissac-MGT specification*, Top port budgets.
+Moissac-MGT is delivered as one hard block, ``mgt``, of 581.120 x 263.022 um.
+It contains four copies of the hardened resolver partition and 28 SRAMs. You
+place it with its long south edge against the cell-switch core. This note
+tells you what to connect and how. The behaviour at the ports is specified in
+*Moissac-MGT interface*, and the port budgets in *Moissac-MGT specification*,
+Top port budgets.
 
 The block routes signals on M1 to M7 and uses M8 and M9 for its power grid,
 so plan no routing over it. Its pins are on M5.
@@ -136,7 +136,9 @@ one row-write packet per device. When its reply arrives, all twenty copies
 of that row hold the new contents.
 
 A malformed packet has no effect and no reply. Give your driver a time-out
-for each reply, and start again with a beat that carries ``cfg_in_first``.
+for each reply, longer than the bound on a reply's start in *Moissac-MGT
+interface*, Configuration stream, and start again with a beat that carries
+``cfg_in_first``.
 After a core reset, send again every packet whose reply did not arrive in
 full.
 
@@ -179,7 +181,7 @@ each partition. The drop up to the bumps is yours to budget.
 For power analysis the SRAMs draw 86 mW at full rate (estimate), which is
 3.5 mW for each of the 20 reachability copies and 2 mW for each of the eight
 group table banks. With the activity of the testbench's workload run, the
-routed block draws 237.4 mW in all (sign-off run ``mgt-signoff-5``), an
+routed block draws 241.7 mW in all (sign-off run ``mgt-signoff-7``), an
 estimate because of the SRAM models.
 
 ECO revision
@@ -275,11 +277,13 @@ The SRAM models have one typical corner only. Every timing figure through an
 SRAM, and every figure in the Liberty model that depends on one, is therefore
 an estimate.
 
-Each input of a Liberty model has one setup and one hold value. Setup is
-taken at an input slew of 200 ps and hold at no slew, which bounds both for
-any slew up to 200 ps, and every data input carries a 200 ps transition
-limit. Keep the slew at each input within it, as the top does at every
-partition pin.
+Each input of a Liberty model has one setup and one hold value. Setup is taken
+at the level's input slew budget and hold at no slew, which bounds both for
+any slew up to the budget, and every data input carries the budget as its
+transition limit. The budget is 100 ps in the partition's model and 200 ps in
+the top's, and you must keep the slew at each input of the block within it. In
+the flat timing of ``flat-7``, seven of the partitions' ``link_live`` inputs
+saw 116.5 ps, over the partition's limit.
 
 Status
 ------

@@ -294,17 +294,19 @@ Latency is counted from the accepting edge to the result edge.
    * - two-pass group, any traffic without bank conflicts
      - at most 14
 
-Row writes and read-backs are included in "any traffic": each takes a slot of
-its own, made by holding ``lookup_ready`` low, so no accepted lookup waits for
-it. A bank conflict or a group write can delay a lookup by further cycles,
-without limit under a constant conflict.
+The last two limits hold for every lookup that neither lost a bank
+arbitration nor waited in its pipe's skid buffer behind a lookup that a lost
+arbitration delayed. Row writes and read-backs are included in
+"any traffic": each takes a slot of its own, made by holding ``lookup_ready``
+low, so no accepted lookup waits for it. A bank conflict or a group write can
+delay a lookup by further cycles.
 
 Throughput without bank conflicts or configuration traffic is one lookup per
 pipe per cycle for groups of up to five members, and one every two cycles for
-six or seven. ``lookup_ready`` is lowered for one cycle for each extra pass
-of the accepted lookups, and for the skid buffer when a bank conflict holds
-its head. After three or four two-pass groups accepted back to back it can
-stay low for up to four cycles.
+six or seven. ``lookup_ready`` is lowered for at most one cycle for each extra
+pass of the accepted lookups, and for the skid buffer when a bank conflict
+holds its head. Without bank conflicts or configuration traffic it is never
+low for more than four cycles in a row.
 
 Configuration stream
 --------------------
@@ -354,21 +356,24 @@ a packet is its header and carries ``cfg_in_first``, and the last carries
 
 Header bits that the table does not name are ignored, and every reply starts
 with the header exactly as it was received. A row read-back with a resolver
-number of 5 or more returns a zero row.
+number of ``RESOLVERS`` (5) or more returns a zero row.
 
 The decoder handles one packet at a time. It takes the header and the rest of
 the packet, carries out the access, presents the whole reply, and only then
-raises ``cfg_in_ready`` for the next header. A reply beat is held on
+raises ``cfg_in_ready`` for the next header. A reply starts within 20 cycles
+of the packet's last beat, which means that ``cfg_out_valid`` rises no later
+than the 20th edge after the one that takes that beat. A reply beat is held on
 ``cfg_out`` until it is taken, and ``cfg_out_ready`` may be low for any time.
 While ``cfg_out_valid`` is low, ``cfg_out_data`` holds its last value, and
-``cfg_out_first`` and ``cfg_out_last`` are low.
+``cfg_out_first`` and ``cfg_out_last`` are low. ``cfg_out_data`` is undefined
+after a core reset until the next reply beat.
 
+Outside a packet the decoder drops every beat that lacks ``cfg_in_first``.
 A packet is malformed when its opcode is not in the table, when a beat after
 the header carries ``cfg_in_first``, when ``cfg_in_last`` comes before the
 last beat, or when the last beat lacks it. A malformed packet has no effect and
-no reply. The decoder then drops beats until the next beat that carries
-``cfg_in_first``, which it takes as a header. A beat with ``cfg_in_first``
-that cuts a packet short is itself taken as the next header.
+no reply, and the decoder is then outside a packet. A beat with
+``cfg_in_first`` that cuts a packet short is itself taken as the next header.
 
 Order of configuration and lookups
 ----------------------------------
@@ -407,14 +412,13 @@ close to an edge. A lookup whose result is due before ``mask_valid`` falls is
 presented normally; every other lookup accepted before the reset is lost, with
 no mask. A packet in progress is lost whole, and a cut reply has no last beat.
 Fill updates are not taken while the core is in reset and may be dropped
-during the init sequence; every update from the first edge at which
-``lookup_ready`` is high is taken. The
+during the init sequence. Every update from the first edge at which
+``lookup_ready`` is high (all four bits rise at the same edge) is taken. The
 group table, reachability table, levels and thresholds return to their reset
 values: after ``core_rst_n`` rises, an init sequence of 256 cycles clears every
 record and row, and ``lookup_ready`` and ``cfg_in_ready`` rise within 262
 cycles of the rise. A transfer offered in the first cycle in which they are
-high is taken normally. After a core reset the decoder drops beats until one
-carries ``cfg_in_first``.
+high is taken normally. After a core reset the decoder is outside a packet.
 
 Link reset. While ``link_rst_n`` is low, every link reads as down, so every
 lookup of a non-empty group returns ``mask_no_route`` with an empty mask. The
@@ -459,7 +463,7 @@ registered at the partition's edge and every output comes from a register.
      - description
    * - ``core_clk``, ``core_rst_n``
      - in
-     - clock, and the top's synchronized core reset
+     - clock, and the core reset, active low, synchronous to ``core_clk``
    * - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - in, in, out
      - scan
@@ -505,7 +509,12 @@ the low half and then the high half on ``row_``, and the row-write token that
 follows in the pipe's stream writes all copies at once. A lone half is never
 written. The decoder sends the next row only after all four partitions have
 pulsed ``row_write_done``, so the staging register is never overwritten while
-a token is still on its way.
+a token is still on its way. A token may reach ``req_`` at the edge of the last
+``row_`` beat that it uses, or later.
+
+The partition clears its copies after a reset. The first request after a
+reset may come at the 256th edge after the first edge at which ``core_rst_n``
+is high. A request one edge sooner fires the partition's init assertion.
 
 The partition's queue has three entries, which the ingress rule never
 exceeds. A simulation assertion fires if it ever overflows.

@@ -182,8 +182,14 @@ is read and written in the same cycle.
      - one mask register per pipe
      - at the mask pins
    * - reset synchronizers
-     - one ``sync_bit`` per reset and domain
-     - west edge
+     - one ``reset_sync`` (a ``sync_bit``) for each reset in each domain that
+       it acts on. ``u_core_reset`` takes ``core_rst_n`` to every
+       ``core_clk`` unit but the config decoder, which has
+       ``u_config_reset`` of its own, and the two can assert and release a
+       cycle apart. ``u_link_reset`` and ``u_link_reset_core`` take
+       ``link_rst_n`` into ``link_clk`` and ``core_clk``.
+     - ``u_config_reset`` at the east end, beside the decoder, and the others
+       at the west edge
 
 The registers that drive the three broadcasts (``level_``, ``link_live`` and
 ``row_``) are built once for each partition. The four copies of a register
@@ -433,8 +439,8 @@ A read-back sends one ``row_valid`` beat with ``row_write`` low, carrying
 ``row_address`` and ``row_resolver``, to all partitions. The decoder asks for
 a token on the named pipe only. The token reads the copy given by the last
 ``row_valid`` beat, and the partition returns two cycles of ``row_read_valid``
-with ``row_read_data``, links 63 to 0 first. A resolver number of 5 or more
-returns zeros. The decoder captures both beats and replies.
+with ``row_read_data``, links 63 to 0 first. A resolver number of ``RESOLVERS``
+(5) or more returns zeros. The decoder captures both beats and replies.
 
 Each partition's ``row_write_done``, ``row_read_valid`` and
 ``row_read_data`` are registered in the top under that partition and reach
@@ -467,6 +473,27 @@ register. A three-beat reply therefore takes at least five cycles.
 Group writes and reads take one arbitrated bank cycle. Threshold writes and
 reads use the registers ``T1`` to ``T3`` in the quantizer. Row writes and
 read-backs go as described above.
+
+The time from a packet's last beat to the start of its reply follows from
+these steps. Counting from the edge L that takes the last beat, the decoder
+executes the packet in cycle L+1, and a threshold access replies at edge L+2.
+A group access asks for its bank from cycle L+2. The arbiter can serve all
+four pipes first, so a group write replies by L+7 and a group read, which
+captures the record a cycle later, by L+8.
+
+A row write or read-back asks for a token on each pipe that it concerns in
+cycle L+2, and the ingress sees the token pending from cycle L+3. Its ready
+register can still accept lookups at edges L+3 and L+4, so the skid can hold
+two lookups when ready falls. The config port makes no bank request while a
+row operation is open, so each of these lookups waits behind at most the other
+three pipes, and the second is issued by cycle L+10. The token takes slot L+11
+and is in the return register in cycle L+13. The empty slots of the wait have
+drained the queue, so only the second pass of a two-pass group can be ahead of
+the token, which reaches the queue head by cycle L+15. A row write's
+``row_write_done`` reaches the decoder through its reply register in cycle
+L+17, and the reply starts at L+18. A read-back's two beats reach the decoder
+in cycles L+18 and L+19, and the reply starts at L+20, which is the bound
+given in *Moissac-MGT interface*, Configuration stream.
 
 A malformed packet has no effect and no reply. After a malformed packet, and
 after a core reset, the decoder drops beats until one carries ``cfg_in_first``.
@@ -521,11 +548,11 @@ Floorplan
 Die and partitions
 ~~~~~~~~~~~~~~~~~~
 
-The die is a rectangle of 580.3 x 263.0 um, 2.21:1, whose long south edge
-abuts the cell-switch core. The four partitions stand side by side along the
-north, 12 um apart, with partition ``p`` as near the mask pins of pipe ``p`` as
-the pin order allows. The south strip below them holds all of the top's logic
-and the group table banks.
+The die is a rectangle of 2.21:1 whose long south edge abuts the cell-switch
+core. The four partitions stand side by side along the north, 12 um apart,
+with partition ``p`` as near the mask pins of pipe ``p`` as the pin order
+allows. The south strip below them holds all of the top's logic and the group
+table banks.
 
 .. list-table::
    :header-rows: 1
@@ -534,23 +561,23 @@ and the group table banks.
      - size
      - derivation
    * - partition core
-     - 24,538 um2 (133.5 x 183.9 um)
-     - (1.4 x synthesized cell area + SRAM area) / 0.46, with 3,046 um2 of
-       cells from the synthesis of the routed partition and five SRAMs of
-       1,404.5 um2. The height is set by the SRAM columns and the south strip
-       (see `Partition floorplan`_).
+     - 133.704 x 183.870 um
+     - (1.4 x synthesized cell area + SRAM area) / 0.46 = 24,538 um2, with
+       3,046 um2 of cells from the synthesis of the routed partition and five
+       SRAMs of 1,404.5 um2. The height is set by the SRAM columns and the
+       south strip (see `Partition floorplan`_).
    * - partition
-     - 135.5 x 185.9 um
+     - 135.704 x 185.870 um
      - core plus 1 um on each side
    * - south strip
      - full width, 76 um tall
      - track count at the bank row, see `Strip height`_
    * - die width
-     - 580.3 um
-     - 4 x 135.5 um + 3 x 12 um channels + 1.15 um at each side
+     - 581.120 um
+     - 4 x 135.704 um + 3 x 12 um channels + 1.152 um at each side
    * - die height
-     - 263.0 um
-     - 185.9 um + 76 um + 1.15 um at the north edge
+     - 263.022 um
+     - 185.870 um + 76 um + 1.152 um at the north edge
 
 The factor 1.4 allows for scan, the clock tree and repair growing the
 synthesized area. On the first five-resolver partition these grew it by a
@@ -560,10 +587,9 @@ with taps, excluding fill and decap, plus SRAMs, over the core, and it is
 judged at the routed database within one point.
 
 The outline was fixed at RTL freeze from the routed partition of ``route-8``
-(die 135.704 x 185.870 um, core 1 um inside it, 45.1% utilization) and the
-routed top of ``mgt-route-4`` (die 581.120 x 263.022 um, core 0.54 um inside
-it). The flow takes both as fixed figures, so that a later change of the
-logic moves neither the partition nor the top's floorplan.
+(45.1% utilization) and the routed top of ``mgt-route-4``, whose core stands
+0.54 um inside its die. The flow takes both as fixed figures, so that a later
+change of the logic moves neither the partition nor the top's floorplan.
 
 The partition's height is chosen to hold the top at 2.2:1. A partition of the
 same area in the first strip of 20 rows would be 141 um wide, and four of them
@@ -583,11 +609,11 @@ face west. Each resolver is placed beside its copy's pins.
 
 The columns and the south strip set the core's height. Two copies take 168 um,
 10 rows (2.7 um) separate them, and a strip of 48 rows (12.96 um) runs along
-the south edge under the columns. In whole rows of 0.27 um this is 183.9 um,
-and the width of 133.5 um follows from the core area.
+the south edge under the columns. In whole rows of 0.27 um this is 183.87 um,
+and the width follows from the core area.
 
-The channel between the columns is 133.5 - 2 x 16.72 = 100 um wide. In the north
-half the fifth copy takes 16.7 um of it and leaves 83.3 um. The pins of
+The channel between the columns is 133.7 - 2 x 16.72 = 100.3 um wide. In the
+north half the fifth copy takes 16.7 um of it and leaves 83.6 um. The pins of
 resolvers 1 and 4 face the part west of the fifth copy, and those of resolver
 2 the part east of it, so the fifth copy stands with two thirds of the free
 width (about 55 um) to its west and one third (about 28 um) to its east. The
@@ -595,10 +621,10 @@ south half of the channel is open for its full width. The queue, the merge,
 the level mirror and the input and output registers sit there and in the
 strip, along the south edge.
 
-All 544 ports of the partition sit on its 135.5 um south edge on M5, which has
-about 2,700 tracks. From west to east they run scan, requests, masks, clock
-and reset, rows, levels and the live mask, so that the masks leave near the
-middle of the edge.
+All 544 ports of the partition sit on its south edge on M5, which has about
+2,700 tracks. From west to east they run scan, requests, masks, clock and
+reset, rows, levels and the live mask, so that the masks leave near the middle
+of the edge.
 
 Strip height
 ~~~~~~~~~~~~
@@ -872,9 +898,9 @@ An input's budget is 70 ps of clock to output at the top's register plus
 instances, rounded up. An output's budget is the same wire plus 30 ps of setup
 at the top's register. The routes were measured for partitions 131 um wide,
 partition ``p`` spanning x = 1 + 143p to 132 + 143p um, with their south edge
-76 um above the die's. The routed partition is 135.5 um wide, which lengthens
-the farthest route by up to 14 um (11 ps). The budgets are kept, and the flat
-timing run across both levels judges the sum.
+76 um above the die's. The fixed partition (see `Die and partitions`_) is
+wider, which lengthens the farthest route by up to 14 um (11 ps). The budgets
+are kept, and the flat timing run across both levels judges the sum.
 
 .. list-table::
    :header-rows: 1
