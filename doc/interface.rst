@@ -364,9 +364,9 @@ raises ``cfg_in_ready`` for the next header. A reply starts within 20 cycles
 of the packet's last beat, which means that ``cfg_out_valid`` rises no later
 than the 20th edge after the one that takes that beat. A reply beat is held on
 ``cfg_out`` until it is taken, and ``cfg_out_ready`` may be low for any time.
-While ``cfg_out_valid`` is low, ``cfg_out_data`` holds its last value, and
-``cfg_out_first`` and ``cfg_out_last`` are low. ``cfg_out_data`` is undefined
-after a core reset until the next reply beat.
+While ``cfg_out_valid`` is low, ``cfg_out_first`` and ``cfg_out_last`` are
+low and ``cfg_out_data`` holds its last value. After a core reset
+``cfg_out_data`` is undefined until the next reply beat.
 
 Outside a packet the decoder drops every beat that lacks ``cfg_in_first``.
 A packet is malformed when its opcode is not in the table, when a beat after
