@@ -181,7 +181,7 @@ each partition. The drop up to the bumps is yours to budget.
 For power analysis the SRAMs draw 86 mW at full rate (estimate), which is
 3.5 mW for each of the 20 reachability copies and 2 mW for each of the eight
 group table banks. With the activity of the testbench's workload run, the
-routed block draws 241.7 mW in all (sign-off run ``mgt-signoff-7``), an
+routed block draws 242.4 mW in all (sign-off run ``mgt-signoff-8``), an
 estimate because of the SRAM models.
 
 ECO revision
@@ -290,7 +290,7 @@ Status
 
 Nothing here is signed off as a release. In the base revision the partition
 passes sign-off and the top does not: its last clean build misses setup by
-100.5 ps and hold by 54.9 ps, port-register skew by 127 ps and the slew
-limit on 55 pins. The partition's ECO revision passes its own sign-off. No
+12.4 ps on one path, hold by 1.2 ps on two, and port-register skew by
+14.4 ps at SS (``mgt-signoff-8``). The partition's ECO revision passes its own sign-off. No
 sign-off of the top's ECO revision has passed. The repository's status table gives
 each figure with its run.

@@ -128,3 +128,8 @@ route-14,resolver_partition,route,,,,0,0,,,make signoff from an empty build fold
 signoff-16,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,SIGNOFF PASS (29 checks) in make signoff at 86a19a4 on route-14; the figures of signoff-15; clean_build_guided_repair.rst
 route-14f,resolver_partition,repair,,,7.7,,0,,,route-14's repair on a copy with every net routed again along its kept guides (6 threads; 1 h 46 min in one try); setup met and hold +7.69 ps at FF against +6.64 ps incremental; 6 pins over the slew limit (324.7 ps); the partition stays incremental; clean_build_guided_repair.rst
 mgt-route-12,mgt,route,-15.2,,-12.7,0,0,,,make signoff at 86a19a4 from route-14's views (from 01:03); global route identical to mgt-grt-22 (overflow 0; 42 min); TT clock slew 29.9 ps at the tree stage; detailed route 1 h 12 min at 12 threads to 0 violations; probe on the routed extraction: 1064 port registers 645.0 to 735.2 ps about 683.5 ps with 19 beyond 45.45 ps (mgt-route-10 552 to 776 ps) and setup -15.2 ps and hold -12.7 ps at SS before the Vt repair; repair stopped with GRT-0116 and three later make signoff steps rebuilt the route side by side until stopped by hand; resumed at 02c10da from its routed database; clean_build_guided_repair.rst
+route-15,resolver_partition,route,,,,0,0,,,make signoff from an empty build folder at 5e504a4 (16:14 to views 17:39); detailed route and repair at 12 threads; detailed route 31 min to 0 violations with route-13's wire length (311929 um) and via count (328050); repair 1 buffer in 28 min at its third try (DRT-1231 on two pins); clean_build_route_threads.rst
+signoff-17,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,SIGNOFF PASS (29 checks) in make signoff at d1918cc on route-15 in 7 min; the figures of signoff-16; clean_build_route_threads.rst
+mgt-route-13,mgt,route,-12.4,,-2.4,0,0,,,make signoff at d1918cc from route-15's views (from 17:39); global route identical to mgt-grt-22 (-53.6 ps; overflow 0) in 29 min; detailed route 34 min at 12 threads to 0 violations; Vt repair to -13.25 ps setup and -21.32 ps hold; repair 54 cells with every net routed again along its guides in 32 min to 0 violations; GDS at 19:42; final report figures; clean_build_route_threads.rst
+mgt-signoff-8,mgt,sign-off,-12.4,-12.4,-1.2,,0,3362.7,,SIGNOFF FAIL in make signoff on mgt-route-13: setup -12.4 ps at SS on one endpoint (bank 1 to pipe 0's return register); hold -1.2 ps at FF on two; port skew 59.9 ps at SS and 50.9 ps at TT (22 and 19 of 1071); slew met at every corner (0 pins over); TT clock slew 37.8 ps; IR drop 1.49%; 242.4 mW; LVS and DRC pass; clean_build_route_threads.rst
+signoff-eco-4,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,make signoff-resolver_partition-eco at d1918cc on route-15's copies; SIGNOFF PASS (30 checks); clean_build_route_threads.rst

@@ -9,11 +9,11 @@ mgt,core_area_um2,151906
 mgt,die_area_um2,152847
 mgt,excepted_endpoints,528
 mgt,exceptions,10
-mgt,hold_slack_ns,0.001613
+mgt,hold_slack_ns,-0.001206
 mgt,max_delays_ns,0.909
 mgt,period_ns,0.909
 mgt,power_mw,242.359
-mgt,setup_slack_ns,0.013626
+mgt,setup_slack_ns,-0.0124
 mgt,synth_cells,11646
 mgt,timed_endpoints,18814
 mgt,wire_length_um,758935

@@ -1,0 +1,148 @@
+Clean build with detailed routes at 12 threads
+==============================================
+
+This record covers a ``make signoff`` from an empty build folder on another
+new build machine (the earlier build folders were gone). From ``5e504a4``
+the partition's detailed route and repair run at a fixed 12 threads, as the
+top's have since ``613aa73``, because nothing else runs beside them in
+``make signoff``. Figures come from the flow's logs and from ``signoff``.
+
+The run
+-------
+
+``make signoff`` ran in a work tree at ``5e504a4``, started at 16:14. The
+work tree was moved to ``d1918cc`` during the partition's placement. That
+commit changes only sign-off entries, the bench script and the README, none
+of which the flow reads.
+
+Partition (``route-15``, ``signoff-17``)
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``route-14`` (8 threads)
+     - ``route-15`` (12 threads)
+   * - synthesis to global route
+     - 30 min
+     - 18 min
+   * - detailed route
+     - 1 h 27 min
+     - 31 min
+   * - repair after routing (1 buffer, three tries)
+     - about 1 h 14 min
+     - 28 min
+   * - to the three timing views
+     - 3 h 24 min
+     - 1 h 25 min
+   * - ``signoff run signoff/resolver_partition.toml``
+     - 15 min
+     - 7 min
+
+The detailed route gave 0 violations with the wire length (311,929 um) and
+via count (328,050) of ``route-13`` and ``route-13t6`` at 8 and 6 threads,
+so the router's result does not follow the thread count here. The other
+steps ran at 8 threads as before, so the shorter synthesis and placement
+show that this machine is also faster than the last one. The repair's first
+two tries stopped with DRT-1231 again, and the third routed the 26 nets of
+the stopped pins and their neighbours. ``signoff-17`` gave SIGNOFF PASS
+(29 checks) with the figures of ``signoff-16``: setup +15.6 ps at SS, hold
++6.6 ps at FF, 46.0 mW.
+
+Top (``mgt-route-13``, ``mgt-signoff-8``)
+-----------------------------------------
+
+The top's build started at 17:39 on ``route-15``'s views and reached its GDS
+at 19:42, in 2 h 3 min:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - synthesis to the tree
+     - 17:39 to about 17:57
+     - TT clock slew 29.9 ps at the tree stage
+   * - global route stage
+     - 29 min
+     - setup -53.6 ps, hold -2.2 ps, overflow 0, as ``mgt-grt-22``
+   * - detailed route, 12 threads
+     - 34 min
+     - 0 violations
+   * - Vt repair
+     - 2 min
+     - setup -13.25 ps, hold -21.32 ps at FF (45 cells to SLVT, 80 slowed)
+   * - repair after routing, every net along its guides
+     - 32 min
+     - 54 cells, 0 violations; final report setup -12.4 ps, hold -2.4 ps
+
+``signoff-mgt`` then gave SIGNOFF FAIL (``mgt-signoff-8``, 26 checks
+passed), against ``mgt-signoff-7`` of the older flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``mgt-signoff-7``
+     - ``mgt-signoff-8``
+   * - setup at SS
+     - -100.5 ps, 52 endpoints
+     - -12.4 ps, 1 endpoint
+   * - hold at FF
+     - -54.9 ps, 214 endpoints
+     - -1.2 ps, 2 endpoints
+   * - port-register skew, SS
+     - 172.3 ps, 202 of 1,071 over
+     - 59.9 ps, 22 of 1,071 over
+   * - port-register skew, TT
+     - not in this record
+     - 50.9 ps, 19 of 1,071 over
+   * - pins over the slew limit
+     - 55
+     - 0
+   * - TT clock slew
+     - 38.2 ps
+     - 37.8 ps
+   * - IR drop
+     - 1.49%
+     - 1.49% (VDD), 1.22% (VSS)
+   * - power
+     - 241.7 mW
+     - 242.4 mW
+
+LVS, DRC, equivalence, the RTL comparison, the structure check (with the
+unread-input entry narrowed to the 20 hash bits that no resolver reads),
+crossings, bench, coverage and mutants passed. The slew row of
+``signoff/pending`` was removed, since nothing fails under it. The clocks row
+now names port skew at SS and at TT, each with its figure, in place of every
+item of the check.
+
+The setup miss is bank 1's ``rd_out[38]`` to
+``g_pipe[0].u_return.req_devices[38]``, the path that ``mgt-route-12`` read.
+On the global routes its launch clock reads::
+
+     78.6   78.6   99.6   49.1  766.5 ^ clkbuf_4_3__f_core_clk_regs/Y (BUFx12_ASAP7_75t_L)
+      1     26.2   43.3   88.0  854.5 ^ g_bank[1].u_bank.u_ram_clock/Y (BUFx12_ASAP7_75t_L)
+                   36.4    8.3  862.8 ^ g_bank[1].u_bank.u_ram/clk (fakeram_256x64)
+
+against 701.0 ps at the return register, while bank 1's address inputs had
++93.9 ps. A probe read every bank's two sides on the global routes: banks 1,
+2, 3, 6 and 7 had 62 to 148 ps more slack on their inputs than on their
+outputs. Two probe sessions tried to move bank 1's edge earlier on the
+stage's database (scripts not part of the project):
+
+- The bank's clock buffer hung on the net above its branch: bank 1's inputs
+  fell from +93.9 to +18.8 ps and its outputs rose from -53.6 to +34.1 ps, and
+  the design's worst setup went from -53.6 to -15.5 ps (an input port path of
+  pipe 1, whose reference register's branch the new load slowed). The timing
+  repair that has to follow then stopped with ``EST-0104`` (inconsistent
+  parasitics state), because the pins were moved outside the resizer.
+- The clock buffers of banks 1 to 3 taken out by ``remove_buffers``: bank 1's
+  edge came only 4 ps sooner, since its pin then loads the branch, and the
+  repair after it left -49.6 ps.
+
+Neither is in the flow. The next attempt is to hang the banks' buffers a
+stage higher where the tree is built, so that the repairs after it see the
+change.
