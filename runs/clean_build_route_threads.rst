@@ -146,3 +146,35 @@ stage's database (scripts not part of the project):
 Neither is in the flow. The next attempt is to hang the banks' buffers a
 stage higher where the tree is built, so that the repairs after it see the
 change.
+
+Flat timing (``flat-8``)
+------------------------
+
+``scripts/flat_timing.sh`` was run by hand in the clean build once both
+sign-off runs had written their parasitics, ahead of ``make signoff``'s own
+step, which follows the top's ECO build. It read 126,270 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``flat-7`` (older flow)
+     - ``flat-8``
+   * - setup at SS, ``func``
+     - -100.5 ps
+     - -12.4 ps (the top's bank 1 path)
+   * - hold at FF, ``func``
+     - -54.9 ps
+     - -6.3 ps, ``u_config.row_data[93]`` into partition 1's staging register
+   * - partition pins over budget at SS
+     - 110
+     - 112, worst -108.2 ps (``u_partition2/req_devices[28]``)
+   * - ``link_live`` inputs over 100 ps of slew
+     - 7, 116.5 ps
+     - 6, 118.8 ps
+
+The partitions' registers see the edge at means of 681.7 to 689.8 ps
+against the top's 673.2 ps, so the clock balance between the levels holds.
+The budget misses are the request inputs (late from the banks' long read
+wires), partition 0's mask outputs (up to 55.5 ps) and partition 3's scan
+output (88.1 ps); ``signoff/pending`` lists them under ``flat_timing``.

@@ -51,9 +51,9 @@ builds are recorded in `runs/clean_build.rst`,
 - **Own checks**: scan shift through all 43 chains, the four-state reset
   check, channels (11.90 um) and SLVT share (top 9.2%) pass, and each case
   check fails on its bad input; partition utilization is 44.8% against 46%
-  within one point. Flat timing was last read on `flat-7` (older flow),
-  where it failed with the top's own misses and 110 partition pins over
-  their budgets.
+  within one point. Flat timing (`flat-8`) fails with the top's own setup
+  miss, a 6.3 ps hold miss at FF into the partitions' staging registers,
+  and 112 partition pins over their budgets.
 
 ### Base revision
 
@@ -66,7 +66,7 @@ where a row names another run.
 | hold, partition | met at SS and FF | +6.6 ps at FF | `signoff-17` |
 | core clock, top (partition views) | 909 ps, setup met at SS with 5% OCV in every mode | -12.4 ps at SS in `func` (1 endpoint, bank 1's `rd_out[38]` to `g_pipe[0].u_return.req_devices[38]`) (missed) | `mgt-signoff-8` |
 | hold, top | met at SS and FF | -1.2 ps at FF in `func` and `shift` (2 endpoints, `u_config.in_data_q[22]` to `u_config.row_data[214]`) (missed) | `mgt-signoff-8` |
-| flat timing, both levels | met, with every partition pin within its budget | setup -100.5 ps at SS and hold -54.9 ps at FF in `func` (the top's own misses); budget table: 110 pins miss (requests up to -133.9 ps, partition 3's `scan_out[0]` -161.0 ps, the reset -5.5 ps), 7 `link_live` inputs over the views' 100 ps slew (116.5 ps); masks within budget (missed) | `flat-7` |
+| flat timing, both levels | met, with every partition pin within its budget | setup -12.4 ps at SS (the top's own miss) and hold -6.3 ps at FF (`u_config.row_data[93]` into partition 1's staging register) in `func`; budget table: 112 pins miss (requests up to -108.2 ps into partition 2, partition 0's mask outputs up to -55.5 ps, partition 3's `scan_out[1]` -88.1 ps), 6 `link_live` inputs over the views' 100 ps slew (118.8 ps) (missed) | `flat-8` |
 | lookups per 1,000 cycles | at least 4,000 | 4,000 | bench `+test=workload` |
 | two-pass lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `+test=workload` |
 | latency, one pass / two passes | at most 13 / 14 cycles | 13 / 14 | bench `+test=workload` |
@@ -125,18 +125,17 @@ off under its own configuration with the budgets that the top's ECO implies
   the buffer out advanced the bank by 4 ps only. Hanging the banks' buffers a stage
   higher when the tree is built is the next attempt. Hold misses by 1.2 ps
   at FF on two config decoder paths after the repair after routing.
-- **Partition budgets at the top** (class 1): `flat-7` reads 110 pins over
-  budget: request inputs arrive up to 133.9 ps late into partition 0 (the
-  return registers' weak drivers, `SDFHx1` and `INVx1`, and the partitions'
-  clock pins spread from 711 to 867 ps of mean register arrival), partition
-  3's scan output is 161.0 ps late, and 7 `link_live` inputs see 116.5 ps of
-  slew against 100 ps. The mask outputs, 170.5 ps over in `flat-6`, are
-  within budget here: there the top's mask registers needed hold delay at FF
-  because the partitions' cell-only clock feed shrinks more from SS to FF
-  than the top's wire-heavy tree. The flow does not see these budgets: the
-  top is timed through the partition's views, whose slack the top spends.
-  Giving the top's flow the budgets as constraints on the partition pins is
-  the next step.
+- **Partition budgets at the top** (class 1): `flat-8` reads 112 pins over
+  budget: request inputs arrive up to 108.2 ps late into partition 2 (the
+  return registers stand under their pins, but the long wire from the banks
+  ends at them late in the cycle), partition 0's mask outputs need up to
+  55.5 ps more than their budget, partition 3's scan output is 88.1 ps
+  late, and 6 `link_live` inputs see up to 118.8 ps of slew against 100 ps.
+  The partitions' registers now see the edge within 17 ps of the top's mean
+  (681.7 to 689.8 ps against 673.2 ps). The flow does not see these
+  budgets: the top is timed through the partition's views, whose slack the
+  top spends. Giving the top's flow the budgets as constraints on the
+  partition pins is the next step.
 - **Partition utilization** is 44.8%, outside 46% within one point: the
   outline was fixed at RTL freeze and the queue's dead fourth entry has been
   removed since.
