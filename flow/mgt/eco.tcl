@@ -251,45 +251,32 @@ if {[dict size $touched]} {
   route_again
 }
 
-# Put back the fill that no new, moved or resized cell covers, and fill what is left
+# Fill again, and give every fill cell that stands where a base fill cell stood that cell's name
 # The base's fill keeps its names and places, so that the ECO shows only the cells that it changed.
-set changed_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    lappend changed_boxes [$inst getBBox]
-  }
-}
-set restored 0
+# Fill cells created here by odb are invisible to the filler placement, which filled over all of
+# them (139,553 overlaps on mgt-route-13), so the placer fills every gap and the names are matched.
+filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
+set base_fill [dict create]
 foreach entry $fill {
   lassign $entry name master location orient
-  lassign $location x y
-  set x_end [expr {$x + [$master getWidth]}]
-  set y_end [expr {$y + [$master getHeight]}]
-  set covered 0
-  foreach box $changed_boxes {
-    if {$x < [$box xMax] && [$box xMin] < $x_end && $y < [$box yMax] && [$box yMin] < $y_end} {
-      set covered 1
-      break
-    }
-  }
-  if {$covered} {
-    continue
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
+  dict set base_fill "[$master getName] $location" $name
 }
-filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
 set added_fill 0
 foreach inst [$block getInsts] {
-  if {[string match ECO_FILL_* [$inst getName]]} {
+  if {![string match ECO_FILL_* [$inst getName]]} {
+    continue
+  }
+  set place "[[$inst getMaster] getName] [$inst getLocation]"
+  if {[dict exists $base_fill $place]} {
+    if {![$inst rename [dict get $base_fill $place]]} {
+      error "ECO: fill cell [$inst getName] can't take the name [dict get $base_fill $place]"
+    }
+    dict unset base_fill $place
+  } else {
     incr added_fill
   }
 }
-puts "ECO: [expr {[llength $fill] - $restored}] fill cells removed, $added_fill added"
+puts "ECO: [dict size $base_fill] fill cells removed, $added_fill added"
 check_placement
 global_connect
 write_db $::env(RESULTS_DIR)/5_route.odb
