@@ -458,7 +458,8 @@ SIGNOFF_GROUPS := resolver_partition-views \
 	"signoff-mgt scan-shift scan-shift-case xcheck xcheck-case check-targets check-targets-case mgt-eco-build signoff-resolver_partition-eco" \
 	"flat-timing flat-timing-case signoff-mgt-eco scan-shift-eco check-targets-eco" \
 	"flat-timing-eco check-eco-size views"
-# The first groups build the levels' databases; the later ones only read them (NO_BUILD).
+# The first groups build the levels' databases; in the later ones only the ECO's build step builds,
+# and every other step reads what is there (NO_BUILD).
 SIGNOFF_BUILD_GROUPS ?= 2
 SIGNOFF_STEPS := signoff-resolver_partition mgt-build signoff-mgt scan-shift scan-shift-case xcheck xcheck-case \
 	flat-timing flat-timing-case check-targets check-targets-case mgt-eco-build signoff-resolver_partition-eco \
@@ -475,7 +476,8 @@ signoff:
 		no_build=$$([ $$number -gt $(SIGNOFF_BUILD_GROUPS) ] && echo NO_BUILD=1 || true); \
 		for step in $$group; do \
 			echo "signoff: $$step started at $$(date +%H:%M)"; \
-			$(MAKE) -j1 --no-print-directory $$step $$no_build > $(BUILD)/signoff_steps/$$step.log 2>&1 & \
+			case $$step in *-build) builds="";; *) builds=$$no_build;; esac; \
+			$(MAKE) -j1 --no-print-directory $$step $$builds > $(BUILD)/signoff_steps/$$step.log 2>&1 & \
 			jobs="$$jobs $$!:$$step"; \
 		done; \
 		for job in $$jobs; do \
@@ -565,6 +567,7 @@ signoff-mgt-eco: $(call eco_results,mgt)/6_final.gds
 	signoff run signoff/mgt_eco.toml
 
 $(call eco_results,mgt)/6_final.gds:
+	$(no_build)
 	$(MAKE) -j1 --no-print-directory mgt-eco
 
 .PHONY: mgt-eco-build scan-shift-eco check-targets-eco flat-timing-eco
