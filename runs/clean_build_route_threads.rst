@@ -178,3 +178,39 @@ against the top's 673.2 ps, so the clock balance between the levels holds.
 The budget misses are the request inputs (late from the banks' long read
 wires), partition 0's mask outputs (up to 55.5 ps) and partition 3's scan
 output (88.1 ps); ``signoff/pending`` lists them under ``flat_timing``.
+
+Top ECO (``mgt-eco-3``)
+-----------------------
+
+The ECO build started at 19:42 on ``mgt-route-13``'s final database, beside
+the base's sign-off and checks. Its pin step moved the 132 fill pins to 460
+to 500 um and routed every net again along its guides in 61 min. Before
+its repair the extraction read::
+
+    ECO: masks setup -12.5 ps, 9 of 552 paths within 5 ps
+    ECO: fill levels setup -16.0 ps, 3 of 132 paths within 5 ps
+
+The repair resized 14 cells (0 added, 0 moved), routed every net again in
+49 min to 0 violations, and then stopped in its fill::
+
+    [INFO DPL-0001] Placed 139553 filler instances.
+    ECO: 5 fill cells removed, 139553 added
+    [WARNING DPL-0005] Overlap check failed (139553).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The base fill cells that the script had put back with odb were invisible to
+``filler_placement``, which filled over all of them. From ``dc4064e`` the
+placer fills every gap and each fill cell that stands where a base fill
+cell stood takes that cell's name. A probe session on ``mgt-route-13``'s
+final database (fill removed, ``detailed_placement``, then the new step)
+placed all 139,558 fill cells again with their masters and places, renamed
+every one and passed ``check_placement``.
+
+The next group of ``make signoff`` then started the whole ECO again three
+times side by side in one build folder (its sign-off, scan shift and
+targets steps), since the ECO's GDS rule had no ``NO_BUILD`` guard. They
+were stopped by hand, which also stopped ``make signoff`` and its flat
+timing step (``flat-8`` had already been run by hand). ``f46600c`` guards
+the rule. The ECO's extraction, repair, final report and GDS were then run
+by hand from its Vt-repaired database at ``dc4064e``, at 12 threads, with
+its sign-off after them.

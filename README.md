@@ -46,8 +46,10 @@ builds are recorded in `runs/clean_build.rst`,
   structure, crossings, bench, coverage and mutants pass. Each miss stands
   in `signoff/pending` with its figure and cause.
 - **ECO revision**: the partition's ECO revision passes sign-off
-  (`signoff-eco-4`, 30 checks). The top's ECO on `mgt-route-13` was being
-  built at this commit; nothing of the top's ECO revision is signed off.
+  (`signoff-eco-4`, 30 checks). The top's ECO on `mgt-route-13` moved the
+  fill pins and routed (masks -12.5 ps and fill levels -16.0 ps before its
+  repair); its repair stopped in its fill and was running again at this
+  commit, so nothing of the top's ECO revision is signed off.
 - **Own checks**: scan shift through all 43 chains, the four-state reset
   check, channels (11.90 um) and SLVT share (top 9.2%) pass, and each case
   check fails on its bad input; partition utilization is 44.8% against 46%
@@ -101,7 +103,7 @@ off under its own configuration with the budgets that the top's ECO implies
 | target | specification | measured | run |
 |---|---|---|---|
 | partition, ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 30 checks, frozen comparison against the base's DEF | `signoff-eco-4` |
-| top ECO build | fill pins moved, budgets met, routed | on `mgt-route-13`: 132 fill pins moved and every net routed again along its guides; being built at this commit | `mgt-eco-3` |
+| top ECO build | fill pins moved, budgets met, routed | on `mgt-route-13`: 132 fill pins moved and every net routed again along its guides; masks -12.5 ps and fill levels -16.0 ps before its repair, which resized 14 cells and then stopped in its fill (DPL-0033, fixed in `dc4064e`); the repair was running again at this commit | `mgt-eco-3` |
 | top, ECO configuration | SIGNOFF PASS | not run at this commit | `mgt-signoff-eco-1` |
 | cells added or moved | at most 2% of each level | not run at this commit | `make check-eco-size` |
 
