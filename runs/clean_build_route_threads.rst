@@ -214,3 +214,24 @@ timing step (``flat-8`` had already been run by hand). ``f46600c`` guards
 the rule. The ECO's extraction, repair, final report and GDS were then run
 by hand from its Vt-repaired database at ``dc4064e``, at 12 threads, with
 its sign-off after them.
+
+The repair run again (at 12 threads) routed every net in 39 min to 0
+violations and filled with ``1547 fill cells removed, 1542 added``. The
+sign-off of the ECO configuration (``mgt-signoff-eco-1``, run by hand with
+``make signoff-mgt-eco NO_BUILD=1``) gave SIGNOFF FAIL with 27 checks
+passed. The mask and fill-level port paths meet their ECO budgets, hold is
+met (+0.19 ps at FF, where the base missed by 1.2 ps), and the frozen
+comparison and the structure check (with the narrowed unread-input entry)
+pass. It fails on:
+
+- setup -11.8 ps at SS, on the base's bank 1 path;
+- port-register skew 61.5 ps at SS, 51.8 ps at TT and 46.0 ps at FF under
+  the frozen tree;
+- 10 pins over the slew limit at SS, worst ``hold14727/A`` at 355.0 ps,
+  behind a hold buffer that the ECO's repair resized (not analysed);
+- its record check, since ``runs/signoff.csv`` had no figures for it.
+
+``make check-eco-size`` passed (0 cells added or moved, 676 resized, of
+22,258), as did the ECO's scan shift (43 chains) and targets (SLVT share
+12.2%, channels 11.90 um). The ECO's flat timing and hand-off views were
+not run.

@@ -46,10 +46,11 @@ builds are recorded in `runs/clean_build.rst`,
   structure, crossings, bench, coverage and mutants pass. Each miss stands
   in `signoff/pending` with its figure and cause.
 - **ECO revision**: the partition's ECO revision passes sign-off
-  (`signoff-eco-4`, 30 checks). The top's ECO on `mgt-route-13` moved the
-  fill pins and routed (masks -12.5 ps and fill levels -16.0 ps before its
-  repair); its repair stopped in its fill and was running again at this
-  commit, so nothing of the top's ECO revision is signed off.
+  (`signoff-eco-4`, 30 checks). The top's ECO (`mgt-eco-3`) moved the fill
+  pins and meets the mask and fill-level budgets, with 0 cells added or
+  moved, but its sign-off fails (`mgt-signoff-eco-1`): the base's setup
+  path (-11.8 ps) and port skew carry over under the frozen tree, and 10
+  pins are over the slew limit at SS. Its scan shift and targets pass.
 - **Own checks**: scan shift through all 43 chains, the four-state reset
   check, channels (11.90 um) and SLVT share (top 9.2%) pass, and each case
   check fails on its bad input; partition utilization is 44.8% against 46%
@@ -103,9 +104,9 @@ off under its own configuration with the budgets that the top's ECO implies
 | target | specification | measured | run |
 |---|---|---|---|
 | partition, ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 30 checks, frozen comparison against the base's DEF | `signoff-eco-4` |
-| top ECO build | fill pins moved, budgets met, routed | on `mgt-route-13`: 132 fill pins moved and every net routed again along its guides; masks -12.5 ps and fill levels -16.0 ps before its repair, which resized 14 cells and then stopped in its fill (DPL-0033, fixed in `dc4064e`); the repair was running again at this commit | `mgt-eco-3` |
-| top, ECO configuration | SIGNOFF PASS | not run at this commit | `mgt-signoff-eco-1` |
-| cells added or moved | at most 2% of each level | not run at this commit | `make check-eco-size` |
+| top ECO build | fill pins moved, budgets met, routed | on `mgt-route-13`: 132 fill pins moved and every net routed again along its guides; masks -12.5 ps and fill levels -16.0 ps before its repair, which resized 14 cells; its fill stopped once (DPL-0033, fixed in `dc4064e`) and the repair was run again from its Vt-repaired database | `mgt-eco-3` |
+| top, ECO configuration | SIGNOFF PASS | SIGNOFF FAIL: mask (55%) and fill-level (50%) budgets met; setup -11.8 ps at SS on the base's bank 1 path; hold met (+0.19 ps at FF); port skew 61.5 ps at SS, 51.8 ps at TT, 46.0 ps at FF; 10 pins over the slew limit at SS (355.0 ps); frozen comparison and structure pass (missed) | `mgt-signoff-eco-1` |
+| cells added or moved | at most 2% of each level | top 0 added or moved (676 resized, of 22,258), partition 0 | `make check-eco-size` on `mgt-signoff-eco-1`, `signoff-eco-4` |
 
 ## Open items
 
