@@ -229,7 +229,9 @@ pass. It fails on:
   the frozen tree;
 - 10 pins over the slew limit at SS, worst ``hold14727/A`` at 355.0 ps,
   behind a hold buffer that the ECO's repair resized (not analysed);
-- its record check, since ``runs/signoff.csv`` had no figures for it.
+- its record check, since ``runs/signoff.csv`` had no figures for it. A
+  second run with ``--record`` on the same database gave the same verdict
+  and wrote them.
 
 ``make check-eco-size`` passed (0 cells added or moved, 676 resized, of
 22,258), as did the ECO's scan shift (43 chains) and targets (SLVT share

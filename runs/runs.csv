@@ -135,4 +135,4 @@ mgt-signoff-8,mgt,sign-off,-12.4,-12.4,-1.2,,0,3362.7,,SIGNOFF FAIL in make sign
 signoff-eco-4,resolver_partition,sign-off,15.6,0,6.6,,0,3894.1,,make signoff-resolver_partition-eco at d1918cc on route-15's copies; SIGNOFF PASS (30 checks); clean_build_route_threads.rst
 flat-8,mgt,flat timing,-12.4,-12.4,-6.3,,,,,scripts/flat_timing.sh on route-15 and mgt-route-13 with signoff-17 and mgt-signoff-8 parasitics (run by hand in the clean build before make signoff's own step); setup -12.4 ps at SS (the top's bank 1 path); hold -6.3 ps at FF (u_config.row_data[93] into u_partition1 staging); 112 budget misses (worst -108.2 ps at u_partition2 req_devices[28]); 6 link_live slew misses (118.8 ps); partitions' register mean 681.7 to 689.8 ps against the top's 673.2 ps; clean_build_route_threads.rst
 mgt-eco-3,mgt,eco,-16.0,,,,,,,make signoff at d1918cc on mgt-route-13: fill pins moved and every net routed again along its guides (61 min); before the repair masks -12.5 ps and fill levels -16.0 ps; repair resized 14 cells and routed every net again (49 min; 0 violations); stopped in its fill with DPL-0033 (139553 overlaps); fixed in dc4064e; clean_build_route_threads.rst
-mgt-signoff-eco-1,mgt,sign-off,-11.8,-11.8,0.2,,0,3362.8,,signoff-mgt-eco by hand on mgt-eco-3 (repair run again at dc4064e from its Vt-repaired database at 12 threads): SIGNOFF FAIL (27 passed); mask and fill budgets met; setup -11.8 ps at SS on the base's bank 1 path; hold met (+0.19 ps at FF); port skew 61.5/51.8/46.0 ps at SS/TT/FF; 10 pins over the slew limit at SS (355.0 ps); frozen and structure pass; 0 cells added or moved and 676 resized; no recorded figures yet; clean_build_route_threads.rst
+mgt-signoff-eco-1,mgt,sign-off,-11.8,-11.8,0.2,,0,3362.8,,signoff-mgt-eco by hand on mgt-eco-3 (repair run again at dc4064e from its Vt-repaired database at 12 threads): SIGNOFF FAIL (27 passed); mask and fill budgets met; setup -11.8 ps at SS on the base's bank 1 path; hold met (+0.19 ps at FF); port skew 61.5/51.8/46.0 ps at SS/TT/FF; 10 pins over the slew limit at SS (355.0 ps); frozen and structure pass; 0 cells added or moved and 676 resized; figures recorded by a second run with --record; clean_build_route_threads.rst

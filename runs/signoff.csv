@@ -17,6 +17,24 @@ mgt,setup_slack_ns,-0.0124
 mgt,synth_cells,11646
 mgt,timed_endpoints,18814
 mgt,wire_length_um,758935
+mgt_eco,bench_cycles,14301
+mgt_eco,bench_latency_cycles,13
+mgt_eco,bench_lookups_per_kcycle,4000
+mgt_eco,bench_wide_latency_cycles,14
+mgt_eco,bench_wide_lookups_per_kcycle,2000
+mgt_eco,cell_area_um2,3362.79
+mgt_eco,core_area_um2,151906
+mgt_eco,die_area_um2,152847
+mgt_eco,excepted_endpoints,528
+mgt_eco,exceptions,10
+mgt_eco,hold_slack_ns,0.00019
+mgt_eco,max_delays_ns,0.909
+mgt_eco,period_ns,0.909
+mgt_eco,power_mw,242.476
+mgt_eco,setup_slack_ns,-0.011849
+mgt_eco,synth_cells,11646
+mgt_eco,timed_endpoints,18814
+mgt_eco,wire_length_um,773637
 resolver_partition,bench_cycles,14256
 resolver_partition,bench_latency_cycles,13
 resolver_partition,bench_lookups_per_kcycle,4000
